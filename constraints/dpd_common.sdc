@@ -69,13 +69,21 @@ set_max_delay 8.68 -ignore_clock_latency -from [get_ports {inst_id[*]}]
 set_false_path -hold -from [get_ports {inst_id[*]}]
 
 # CLOCK CROSSINGS
-# Ring to core: Gray write pointers, the flush request and the FIFO words behind them. One core
-# period keeps the pointer bits within one capture edge of each other.
+# core_clk and ring_clk are asynchronous, so no path between them has a true setup relation. Each
+# direction is bounded to one core period instead of being cut, which keeps the bits of a Gray pointer
+# within one capture edge of each other and keeps a held word settled before the pointer or toggle that
+# qualifies it is seen. The bound covers every path between the two clocks, so an unsynchronized path
+# added by mistake would be timed to 8.68 ns rather than flagged here. The sign-off crossing check is
+# what finds such a path: it requires every crossing to end in a synchronizer or in a word qualified by one.
+
+# Ring to core: the write pointers of the register and memory queues, the flush request, the return of
+# the core-reset flag and the queue words behind the pointers.
 set_max_delay 8.68 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Ring to core crossings land in synchronizers or in words held stable by the pointers, so hold does not apply.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# Core to ring: Gray read pointers, the response toggle with its holding register, and the synchronized
-# reset and flush flags, bounded to one core period as above.
+
+# Core to ring: the read pointers of both queues, the response toggle with its held word, the flush
+# acknowledge and the core-reset flag.
 set_max_delay 8.68 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Core to ring crossings land in synchronizers or in the held response word, so hold does not apply.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

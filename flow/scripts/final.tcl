@@ -53,10 +53,6 @@ write_verilog -remove_cells $fill_cells $build/6_final.v
 write_sdc -no_timestamp $build/6_final.sdc
 
 # EXTRACTED TIMING
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/6_final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_final.spef
-}
+read_corner_spef $build/6_final.spef
 report_clock_tree 6_final
 write_stage_report 6_final

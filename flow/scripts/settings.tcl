@@ -41,12 +41,64 @@ proc load_libraries {} {
   }
 }
 
+# WIRE PARASITICS BY CORNER
+# The platform's layer values are nominal. Sign-off extracts with the kit's nominal rules and then scales
+# every capacitance by the spread of the kit's other rule sets, 1.12 at the slow corner and 0.88 at the
+# fast one, which alone took 0.36 ns of setup slack from the routed block. The estimates at each corner
+# carry the same factors, so repair sees the parasitics that sign-off times.
+set capacitance_scale {slow 1.12 fast 0.88}
+
+proc set_corner_rc {} {
+  source $::platform_dir/setRC.tcl
+  set channel [open $::platform_dir/setRC.tcl]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  foreach line $lines {
+    if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line - command arguments]} {
+      continue
+    }
+    dict for {corner scale} $::capacitance_scale {
+      set scaled {}
+      set previous ""
+      foreach word $arguments {
+        if {$previous in {-capacitance -h_capacitance -v_capacitance}} {
+          set word [expr {$word * $scale}]
+        }
+        lappend scaled $word
+        set previous $word
+      }
+      $command {*}$scaled -corner $corner
+    }
+  }
+}
+
 # DATABASE OF AN EARLIER STAGE
 proc load_stage {odb} {
   load_libraries
   read_db $odb
   read_sdc constraints/dpd_func.sdc
-  source $::platform_dir/setRC.tcl
+  set_corner_rc
+}
+
+# EXTRACTED PARASITICS BY CORNER
+# One extraction with the kit's nominal rules, written once as is and once for each corner with its
+# capacitance unit scaled as sign-off scales it.
+proc read_corner_spef {spef} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  set channel [open $spef]
+  set text [read $channel]
+  close $channel
+  dict for {corner scale} $::capacitance_scale {
+    set corner_spef [file rootname $spef]_$corner.spef
+    if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled] != 1} {
+      utl::error FLW 4 "$spef has no capacitance unit of 1 PF"
+    }
+    set channel [open $corner_spef w]
+    puts -nonewline $channel $scaled
+    close $channel
+    read_spef -corner $corner $corner_spef
+  }
 }
 
 # SUPPLY PINS
