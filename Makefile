@@ -6,6 +6,8 @@ include flow/config.mk
 
 BUILD ?= build/dpd
 THREADS ?= 8
+# The database that sign-off judges and the hand-off views come from: the ECO round's result.
+LAYOUT ?= 7_eco
 VIEWS = $(BUILD)/views
 SIGNOFF_TIMING = $(BUILD)/signoff_parasitics
 # The SPEF files are kept apart from the command's output folder, which copies of the build leave out.
@@ -83,7 +85,7 @@ $(BUILD)/6_route.odb: $(BUILD)/6_grt.odb flow/scripts/route.tcl $(STAGE_SCRIPTS)
 	$(call staged,$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(BUILD)/logs/6_route.log)
 
 # FILL, NETLIST AND CONSTRAINTS
-final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/layout.png
+final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 
 $(BUILD)/6_final.odb: $(BUILD)/6_route.odb flow/scripts/final.tcl $(STAGE_SCRIPTS)
 	$(call staged,$(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(BUILD)/logs/6_final.log)
@@ -109,15 +111,23 @@ $(BUILD)/%.gds: $(BUILD)/%.def $(BUILD)/klayout.lyt
 	  -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/$*_gds.log
 
-$(BUILD)/layout.png: $(BUILD)/6_final.gds flow/scripts/layout_image.py
+$(BUILD)/layout.png: $(BUILD)/$(LAYOUT).gds flow/scripts/layout_image.py
 	klayout -zz -rd gds=$< -rd layers=$(PLATFORM_DIR)/sg13g2.lyp -rd image=$@ -r flow/scripts/layout_image.py
 
 # ECO
-# One repair round on the routed database, for what the first sign-off run still finds.
-eco: $(BUILD)/7_eco.odb $(BUILD)/7_eco.gds
+# One repair round on the routed database, timed on the sign-off command's own extraction of it.
+ECO_TIMING = $(BUILD)/eco_parasitics
+ECO_SPEF = $(BUILD)/eco_spef
+eco: $(BUILD)/7_eco.odb $(BUILD)/7_eco.gds $(BUILD)/layout.png
 
-$(BUILD)/7_eco.odb: $(BUILD)/6_final.odb flow/scripts/eco.tcl $(STAGE_SCRIPTS)
-	$(call staged,$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD)/logs/7_eco.log)
+$(ECO_TIMING)/report.json: $(BUILD)/6_final.odb $(BUILD)/6_final.gds signoff/dpd.toml signoff/dpd.limits.toml
+	signoff run signoff/dpd.toml -D layout=6_final -j $(THREADS) --only parasitics --out $(ECO_TIMING) 2>&1 | tee $(BUILD)/logs/eco_parasitics.log
+	rm -rf $(ECO_SPEF)
+	mkdir -p $(ECO_SPEF)
+	cp $(ECO_TIMING)/parasitics/*.spef $(ECO_SPEF)/
+
+$(BUILD)/7_eco.odb: $(BUILD)/6_final.odb $(ECO_TIMING)/report.json flow/scripts/eco.tcl $(STAGE_SCRIPTS)
+	$(call staged,ECO_SPEF_DIR=$(ECO_SPEF) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD)/logs/7_eco.log)
 
 $(BUILD)/7_eco.def $(BUILD)/7_eco.v $(BUILD)/7_eco.sdc: $(BUILD)/7_eco.odb
 
@@ -127,14 +137,14 @@ $(BUILD)/7_eco.def $(BUILD)/7_eco.v $(BUILD)/7_eco.sdc: $(BUILD)/7_eco.odb
 # build, views included, and the own checks follow on the clean build.
 spef: $(SIGNOFF_TIMING)/report.json
 
-$(SIGNOFF_TIMING)/report.json: $(BUILD)/6_final.odb $(BUILD)/6_final.gds signoff/dpd.toml signoff/dpd.limits.toml
-	signoff run signoff/dpd.toml -j $(THREADS) --only parasitics --out $(SIGNOFF_TIMING) 2>&1 | tee $(BUILD)/logs/signoff_parasitics.log
+$(SIGNOFF_TIMING)/report.json: $(BUILD)/$(LAYOUT).odb $(BUILD)/$(LAYOUT).gds signoff/dpd.toml signoff/dpd.limits.toml
+	signoff run signoff/dpd.toml -D layout=$(LAYOUT) -j $(THREADS) --only parasitics --out $(SIGNOFF_TIMING) 2>&1 | tee $(BUILD)/logs/signoff_parasitics.log
 	rm -rf $(SIGNOFF_SPEF)
 	mkdir -p $(SIGNOFF_SPEF)
 	cp $(SIGNOFF_TIMING)/parasitics/*.spef $(SIGNOFF_SPEF)/
 
-signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(VIEWS)/dpd_slow.lib
-	signoff run signoff/dpd.toml -j $(THREADS) 2>&1 | tee $(BUILD)/logs/signoff.log
+signoff: $(BUILD)/$(LAYOUT).odb $(BUILD)/$(LAYOUT).gds $(BUILD)/layout.png $(VIEWS)/dpd_slow.lib
+	signoff run signoff/dpd.toml -D layout=$(LAYOUT) -j $(THREADS) 2>&1 | tee $(BUILD)/logs/signoff.log
 	$(MAKE) own-checks
 
 # CHECKS
@@ -160,9 +170,9 @@ early: $(BUILD)/4_place.odb
 ci-flow: place check-floorplan check-floorplan-rejects early
 
 # OWN CHECKS ON THE FINAL DATABASE
-FINAL_ODB ?= $(BUILD)/6_final.odb
-FINAL_GDS ?= $(BUILD)/6_final.gds
-FINAL_NETLIST ?= $(BUILD)/6_final.v
+FINAL_ODB ?= $(BUILD)/$(LAYOUT).odb
+FINAL_GDS ?= $(BUILD)/$(LAYOUT).gds
+FINAL_NETLIST ?= $(BUILD)/$(LAYOUT).v
 
 check-four-state: $(FINAL_NETLIST)
 	python3 scripts/four_state_sim.py --netlist $(FINAL_NETLIST) --work $(BUILD)/four_state 2>&1 | tee $(BUILD)/logs/four_state.log

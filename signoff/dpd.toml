@@ -7,7 +7,7 @@ figure = "ir_drop_pct"
 max = 1.5
 
 [vars]
-layout = "6_final"                  # -D layout=4_place judges an earlier database
+layout = "7_eco"                    # -D layout=6_final judges the database before the ECO round
 
 [files]
 synth = "build/dpd/1_synth.v"
@@ -80,24 +80,24 @@ reason = "in scan mode the reset pins drive every flop's reset directly, and shi
 # stage is rebuilt in the copy; those that need the flow's settings run under make flow-env.
 [[fault]]
 name = "four_state_reset"
-build = "python3 tests/faults/four_state_reset.py build/dpd/6_final.v"
-command = "python3 scripts/four_state_sim.py --netlist build/dpd/6_final.v --work build/dpd/four_state"
+build = "python3 tests/faults/four_state_reset.py build/dpd/7_eco.v"
+command = "python3 scripts/four_state_sim.py --netlist build/dpd/7_eco.v --work build/dpd/four_state"
 says = "FAIL drv_valid unknown"
-needs = ["build/dpd/6_final.v"]
+needs = ["build/dpd/7_eco.v"]
 
 [[fault]]
 name = "late_register_clock"
-build = "openroad -python -exit tests/faults/clock_tree_delay.py build/dpd/6_final.odb"
-command = "make -s flow-env CMD='ODB=build/dpd/6_final.odb openroad -no_init -exit -threads 4 scripts/clock_tree_report.tcl'"
+build = "openroad -python -exit tests/faults/clock_tree_delay.py build/dpd/7_eco.odb"
+command = "make -s flow-env CMD='ODB=build/dpd/7_eco.odb openroad -no_init -exit -threads 4 scripts/clock_tree_report.tcl'"
 says = "FAIL core_clk skew"
-needs = ["build/dpd/6_final.odb"]
+needs = ["build/dpd/7_eco.odb"]
 
 [[fault]]
 name = "moved_liberty_arc"
 build = "python3 tests/faults/liberty_arc.py build/dpd/views/dpd_slow.lib tbus_in[3] setup_rising 0.2"
-command = "make -s flow-env CMD='ODB=build/dpd/6_final.odb VIEWS=build/dpd/views SPEF_DIR=build/dpd/spef WORK=build/dpd/check_liberty openroad -no_init -exit -threads 4 scripts/check_liberty.tcl'"
+command = "make -s flow-env CMD='ODB=build/dpd/7_eco.odb VIEWS=build/dpd/views SPEF_DIR=build/dpd/spef WORK=build/dpd/check_liberty openroad -no_init -exit -threads 4 scripts/check_liberty.tcl'"
 says = "FAIL slow tbus_in[3]"
-needs = ["build/dpd/6_final.odb", "build/dpd/views/dpd_slow.lib", "build/dpd/views/dpd_typical.lib", "build/dpd/views/dpd_fast.lib", "build/dpd/spef/slow_1p08V_125C.spef", "build/dpd/spef/typ_1p20V_25C.spef", "build/dpd/spef/fast_1p32V_m40C.spef"]
+needs = ["build/dpd/7_eco.odb", "build/dpd/views/dpd_slow.lib", "build/dpd/views/dpd_typical.lib", "build/dpd/views/dpd_fast.lib", "build/dpd/spef/slow_1p08V_125C.spef", "build/dpd/spef/typ_1p20V_25C.spef", "build/dpd/spef/fast_1p32V_m40C.spef"]
 
 [[fault]]
 name = "abutment_hold"
@@ -108,14 +108,14 @@ needs = ["build/dpd/views/dpd_slow.lib", "build/dpd/views/dpd_fast.lib"]
 
 [[fault]]
 name = "seam_spacing"
-build = "python3 tests/faults/seam_spacing.py build/dpd/6_final.gds"
-command = "python3 scripts/abutment_drc.py --gds build/dpd/6_final.gds --work build/dpd/abutment_drc --threads 4"
+build = "python3 tests/faults/seam_spacing.py build/dpd/7_eco.gds"
+command = "python3 scripts/abutment_drc.py --gds build/dpd/7_eco.gds --work build/dpd/abutment_drc --threads 4"
 says = "FAIL M2.b at"
-needs = ["build/dpd/6_final.gds"]
+needs = ["build/dpd/7_eco.gds"]
 
 [[fault]]
 name = "scan_chain_skip"
-build = "python3 tests/faults/scan_chain_skip.py build/dpd/6_final.v"
-command = "python3 scripts/scan_shift_sim.py --odb build/dpd/6_final.odb --netlist build/dpd/6_final.v --work build/dpd/scan_sim --jobs 4"
+build = "python3 tests/faults/scan_chain_skip.py build/dpd/7_eco.v"
+command = "python3 scripts/scan_shift_sim.py --odb build/dpd/7_eco.odb --netlist build/dpd/7_eco.v --work build/dpd/scan_sim --jobs 4"
 says = "emerges after 730 edges, FAIL"
-needs = ["build/dpd/6_final.odb", "build/dpd/6_final.v"]
+needs = ["build/dpd/7_eco.odb", "build/dpd/7_eco.v"]

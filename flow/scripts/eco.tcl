@@ -4,43 +4,37 @@ load_stage $build/6_final.odb
 set block [ord::get_db_block]
 
 # PARASITICS
-# Sign-off's own extraction of this database when a sign-off run has left it, else our extraction.
-# Sign-off's files name a slash inside a flat name with its own divider.
-set slow_spef [glob -nocomplain $build/spef/slow_*.spef]
-set fast_spef [glob -nocomplain $build/spef/fast_*.spef]
-if {[llength $slow_spef] == 1 && [llength $fast_spef] == 1 && \
-    [file mtime [lindex $slow_spef 0]] > [file mtime $build/6_final.odb]} {
-  foreach corner {slow fast} spef [list $slow_spef $fast_spef] {
-    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-    read_spef -corner $corner $spef
-    sta::set_path_divider /
-  }
-} else {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build/7_eco_start.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build/7_eco_start.spef
-  }
-}
-write_stage_report 7_eco_start
-
-# REPAIR
-# The resizer times its changes on parasitics from global routes, so repair works on those, with the
-# margins that left sign-off clean at the earlier stages. Only new and resized cells may move: every
-# other cell is locked while the placement is legalised.
+# The round repairs on sign-off's own extraction of the routed database (make spef writes it). Nets that
+# the repair adds or changes are timed from their incremental global routes, with the corner factors
+# that sign-off applies, and every other net keeps its extracted parasitics.
 remove_fillers
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 global_route -start_incremental
 estimate_parasitics -global_routing
-write_stage_report 7_eco_estimate
+foreach corner {slow fast} {
+  set spef [glob -nocomplain $::env(ECO_SPEF_DIR)/${corner}_*.spef]
+  if {[llength $spef] != 1} {
+    utl::error FLW 5 "no single sign-off SPEF of the $corner corner in $::env(ECO_SPEF_DIR)"
+  }
+  # Sign-off's files name a slash inside a flat name with their own divider.
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER [lindex $spef 0]] 1]
+  read_spef -corner $corner [lindex $spef 0]
+  sta::set_path_divider /
+}
+write_stage_report 7_eco_start
+
+# REPAIR
+# Setup is repaired to 0.1 ns and hold to 0.05 ns on these parasitics, so the margins stand at sign-off.
+# Only new and resized cells may move: every other cell is locked while the placement is legalised.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 repair_design
-repair_timing -setup -setup_margin 0.02
-repair_timing -hold -hold_margin 0.03
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+write_stage_report 7_eco_repaired
 
 set moving {}
 foreach inst [$block getInsts] {
@@ -106,10 +100,6 @@ write_def $build/7_eco.def
 write_verilog -remove_cells $fill_cells $build/7_eco.v
 write_sdc -no_timestamp $build/7_eco.sdc
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/7_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/7_eco.spef
-}
+read_corner_spef $build/7_eco.spef
 report_clock_tree 7_eco
 write_stage_report 7_eco
