@@ -59,5 +59,6 @@ The installed `signoff` command is the project's sign-off; only SIGNOFF PASS cou
 - Hand-off views (LEF, Liberty at slow, typical and fast, GDS, netlist): `make handoff`
 - Own checks: `make own-checks` (floorplan, four-state simulation, clock tree, Liberty against flat timing, abutment timing and seam DRC, scan shift)
 - Model cases: `python3 model/gen_cases.py`
+- Notes for chip integration (row, clocks, resets, scan, power, views): `doc/integration.rst`
 
 Flow stages redo only when their inputs' content changes (a stamp beside each database). Threads are pinned by `THREADS` (default 8), so a rebuild repeats exactly.
