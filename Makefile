@@ -12,6 +12,14 @@ SIGNOFF_TIMING = $(BUILD)/signoff_parasitics
 SIGNOFF_SPEF = $(BUILD)/spef
 export BUILD THREADS
 
+# SIGNED-OFF DATABASE
+# The views, the hand-off and the own checks follow these. The sign-off configuration's layout names the
+# same stage, which the extraction below is given.
+FINAL_ODB ?= $(BUILD)/6_final.odb
+FINAL_GDS ?= $(BUILD)/6_final.gds
+FINAL_NETLIST ?= $(BUILD)/6_final.v
+FINAL_LAYOUT = $(basename $(notdir $(FINAL_ODB)))
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(BUILD)/orfs NUM_CORES=$(THREADS)
 ORFS_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/dpd/base
@@ -127,13 +135,15 @@ $(BUILD)/7_eco.def $(BUILD)/7_eco.v $(BUILD)/7_eco.sdc: $(BUILD)/7_eco.odb
 # build, views included, and the own checks follow on the clean build.
 spef: $(SIGNOFF_TIMING)/report.json
 
-$(SIGNOFF_TIMING)/report.json: $(BUILD)/6_final.odb $(BUILD)/6_final.gds signoff/dpd.toml signoff/dpd.limits.toml
-	signoff run signoff/dpd.toml -j $(THREADS) --only parasitics --out $(SIGNOFF_TIMING) 2>&1 | tee $(BUILD)/logs/signoff_parasitics.log
+$(SIGNOFF_TIMING)/report.json: $(FINAL_ODB) $(FINAL_GDS) signoff/dpd.toml signoff/dpd.limits.toml
+	test "$(FINAL_ODB) $(FINAL_GDS)" = "build/dpd/$(FINAL_LAYOUT).odb build/dpd/$(FINAL_LAYOUT).gds" || \
+	  { echo "the sign-off configuration reads build/dpd/LAYOUT.odb and .gds, not $(FINAL_ODB) and $(FINAL_GDS)"; exit 1; }
+	signoff run signoff/dpd.toml -j $(THREADS) -D layout=$(FINAL_LAYOUT) --only parasitics --out $(SIGNOFF_TIMING) 2>&1 | tee $(BUILD)/logs/signoff_parasitics.log
 	rm -rf $(SIGNOFF_SPEF)
 	mkdir -p $(SIGNOFF_SPEF)
 	cp $(SIGNOFF_TIMING)/parasitics/*.spef $(SIGNOFF_SPEF)/
 
-signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(VIEWS)/dpd_slow.lib
+signoff: $(FINAL_ODB) $(FINAL_GDS) $(VIEWS)/dpd_slow.lib
 	signoff run signoff/dpd.toml -j $(THREADS) 2>&1 | tee $(BUILD)/logs/signoff.log
 	$(MAKE) own-checks
 
@@ -160,10 +170,6 @@ early: $(BUILD)/4_place.odb
 ci-flow: place check-floorplan check-floorplan-rejects early
 
 # OWN CHECKS ON THE FINAL DATABASE
-FINAL_ODB ?= $(BUILD)/6_final.odb
-FINAL_GDS ?= $(BUILD)/6_final.gds
-FINAL_NETLIST ?= $(BUILD)/6_final.v
-
 check-four-state: $(FINAL_NETLIST)
 	python3 scripts/four_state_sim.py --netlist $(FINAL_NETLIST) --work $(BUILD)/four_state 2>&1 | tee $(BUILD)/logs/four_state.log
 
