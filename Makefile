@@ -20,6 +20,14 @@ FINAL_GDS ?= $(BUILD)/6_final.gds
 FINAL_NETLIST ?= $(BUILD)/6_final.v
 FINAL_LAYOUT = $(basename $(notdir $(FINAL_ODB)))
 
+# HAND-OFF VIEWS
+# Each view names the commit of its sources: the last one that changed the RTL, the constraints, the flow
+# or the view scripts, marked when these hold uncommitted changes. A rebuild at a later commit so
+# writes the same files, which the committed copies in views/ are compared with.
+VIEW_SOURCES = rtl design.json constraints flow scripts/write_views.tcl scripts/write_pin_order.py
+VIEWS_COMMIT := $(shell git log -1 --format=%H -- $(VIEW_SOURCES))$(if $(shell git status --porcelain -- $(VIEW_SOURCES)),+changes)
+VIEW_FILES = dpd.lef dpd_slow.lib dpd_typical.lib dpd_fast.lib dpd_pin_order.txt
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(BUILD)/orfs NUM_CORES=$(THREADS)
 ORFS_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/dpd/base
@@ -33,7 +41,7 @@ STAMP = python3 scripts/stage_stamp.py
 staged = $(STAMP) check $@ $^ || { $(1) && $(STAMP) write $@ $^; }
 
 .PHONY: test own-checks check-four-state check-clock-tree views check-liberty check-abutment check-abutment-drc scan-sim spef handoff flow-env synth floorplan pdn place cts grt route final gds eco signoff ci-flow check-floorplan \
-  check-floorplan-rejects early pin-order clean
+  check-floorplan-rejects early pin-order pin-file clean
 
 # SYNTHESIS
 # The RTL's assertions must not reach the netlist, where Yosys would keep them as check cells.
@@ -57,8 +65,10 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/dpd.pins flow/scripts/floorpla
   flow/scripts/pins.tcl $(STAGE_SCRIPTS)
 	$(call staged,$(OPENROAD) flow/scripts/floorplan.tcl 2>&1 | tee $(BUILD)/logs/2_floorplan.log)
 
-pin-order: $(BUILD)/1_synth.v
-	PIN_ORDER_ONLY=1 $(OPENROAD) flow/scripts/floorplan.tcl 2>&1 | tee $(BUILD)/logs/pin_order.log
+# The flow's own pin order, flow/dpd.pins, rewritten from the floorplan rules. The hand-off's pin order
+# (pin-order) is read back from the signed-off database.
+pin-file: $(BUILD)/1_synth.v
+	PIN_ORDER_ONLY=1 $(OPENROAD) flow/scripts/floorplan.tcl 2>&1 | tee $(BUILD)/logs/pin_file.log
 
 # POWER GRID
 pdn: $(BUILD)/3_pdn.odb
@@ -143,7 +153,7 @@ $(SIGNOFF_TIMING)/report.json: $(FINAL_ODB) $(FINAL_GDS) signoff/dpd.toml signof
 	mkdir -p $(SIGNOFF_SPEF)
 	cp $(SIGNOFF_TIMING)/parasitics/*.spef $(SIGNOFF_SPEF)/
 
-signoff: $(FINAL_ODB) $(FINAL_GDS) $(VIEWS)/dpd_slow.lib
+signoff: $(FINAL_ODB) $(FINAL_GDS) $(addprefix $(VIEWS)/,$(VIEW_FILES))
 	signoff run signoff/dpd.toml -j $(THREADS) 2>&1 | tee $(BUILD)/logs/signoff.log
 	$(MAKE) own-checks
 
@@ -176,20 +186,38 @@ check-four-state: $(FINAL_NETLIST)
 check-clock-tree: $(FINAL_ODB)
 	ODB=$(FINAL_ODB) $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(BUILD)/logs/clock_tree.log
 
-views: $(VIEWS)/dpd_slow.lib
+# VIEWS
+views: $(VIEWS)/dpd_slow.lib $(VIEWS)/dpd_pin_order.txt
 
 $(VIEWS)/dpd_slow.lib: $(FINAL_ODB) $(SIGNOFF_TIMING)/report.json scripts/write_views.tcl constraints/dpd_func.sdc constraints/dpd_common.sdc
-	ODB=$(FINAL_ODB) OUT=$(VIEWS) SPEF_DIR=$(SIGNOFF_SPEF) $(OPENROAD) scripts/write_views.tcl 2>&1 | tee $(BUILD)/logs/views.log
+	ODB=$(FINAL_ODB) OUT=$(VIEWS) SPEF_DIR=$(SIGNOFF_SPEF) VIEWS_COMMIT=$(VIEWS_COMMIT) $(OPENROAD) scripts/write_views.tcl 2>&1 | tee $(BUILD)/logs/views.log
+
+$(VIEWS)/dpd.lef $(VIEWS)/dpd_typical.lib $(VIEWS)/dpd_fast.lib: $(VIEWS)/dpd_slow.lib
+
+pin-order: $(VIEWS)/dpd_pin_order.txt
+
+$(VIEWS)/dpd_pin_order.txt: $(FINAL_ODB) scripts/write_pin_order.py
+	mkdir -p $(VIEWS)
+	$(PYTHON_ODB) scripts/write_pin_order.py --odb $(FINAL_ODB) --commit "$(VIEWS_COMMIT)" --out $@ 2>&1 | tee $(BUILD)/logs/pin_order.log
 
 # HAND-OFF
-# What chip integration takes: the abstract, the three timing views, the GDS and the final netlist.
+# What chip integration takes, from the signed-off database: GDS, abstract, timing views, netlist and
+# pin order, with the command's own SPEF and the SDC of each mode and corner as the command timed it.
 HANDOFF = $(BUILD)/handoff
-handoff: $(VIEWS)/dpd_slow.lib $(FINAL_GDS) $(FINAL_NETLIST)
+HANDOFF_CORNERS = slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C
+handoff: $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(FINAL_GDS) $(FINAL_NETLIST) $(SIGNOFF_TIMING)/report.json
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(VIEWS)/dpd.lef $(VIEWS)/dpd_slow.lib $(VIEWS)/dpd_typical.lib $(VIEWS)/dpd_fast.lib $(HANDOFF)/
+	cp $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(HANDOFF)/
 	cp $(FINAL_GDS) $(HANDOFF)/dpd.gds
 	cp $(FINAL_NETLIST) $(HANDOFF)/dpd.v
-	cd $(HANDOFF) && sha256sum dpd.lef dpd_slow.lib dpd_typical.lib dpd_fast.lib dpd.gds dpd.v > SHA256SUMS
+	for pair in $(HANDOFF_CORNERS); do \
+	  corner=$${pair%%:*}; name=$${pair#*:}; \
+	  cp $(SIGNOFF_SPEF)/$$name.spef $(HANDOFF)/dpd_$$corner.spef; \
+	  for mode in func shift; do cp $(SIGNOFF_TIMING)/timing/$$mode/$$name/effective.sdc $(HANDOFF)/dpd_$${mode}_$$corner.sdc; done; \
+	done
+	cd $(HANDOFF) && sha256sum $$(ls | sort) > SHA256SUMS.tmp && mv SHA256SUMS.tmp SHA256SUMS
+	cat $(HANDOFF)/SHA256SUMS
 
 check-liberty: $(VIEWS)/dpd_slow.lib
 	ODB=$(FINAL_ODB) VIEWS=$(VIEWS) SPEF_DIR=$(SIGNOFF_SPEF) WORK=$(BUILD)/check_liberty $(OPENROAD) scripts/check_liberty.tcl 2>&1 | tee $(BUILD)/logs/check_liberty.log
