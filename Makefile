@@ -41,7 +41,7 @@ STAMP = python3 scripts/stage_stamp.py
 staged = $(STAMP) check $@ $^ || { $(1) && $(STAMP) write $@ $^; }
 
 .PHONY: test own-checks check-four-state check-clock-tree views check-liberty check-abutment check-abutment-drc scan-sim spef handoff flow-env synth floorplan pdn place cts grt route final gds eco signoff ci-flow check-floorplan \
-  check-floorplan-rejects early pin-order pin-file clean
+  check-floorplan-rejects early pin-order pin-file committed-views clean
 
 # SYNTHESIS
 # The RTL's assertions must not reach the netlist, where Yosys would keep them as check cells.
@@ -200,6 +200,12 @@ $(VIEWS)/dpd_pin_order.txt: $(FINAL_ODB) scripts/write_pin_order.py
 	mkdir -p $(VIEWS)
 	$(PYTHON_ODB) scripts/write_pin_order.py --odb $(FINAL_ODB) --commit "$(VIEWS_COMMIT)" --out $@ 2>&1 | tee $(BUILD)/logs/pin_order.log
 
+# The abstract, the timing views and the pin order are kept in views/ as built, for the own checks and
+# the rebuilt check of every whole run.
+committed-views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
+	mkdir -p views
+	cp $^ views/
+
 # HAND-OFF
 # What chip integration takes, from the signed-off database: GDS, abstract, timing views, netlist and
 # pin order, with the command's own SPEF and the SDC of each mode and corner as the command timed it.
@@ -219,11 +225,13 @@ handoff: $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(FINAL_GDS) $(FINAL_NETLIST) $(SI
 	cd $(HANDOFF) && sha256sum $$(ls | sort) > SHA256SUMS.tmp && mv SHA256SUMS.tmp SHA256SUMS
 	cat $(HANDOFF)/SHA256SUMS
 
+# The Liberty comparison and the abutment read the committed views; the comparison takes its constraints
+# from the build, as the views were written.
 check-liberty: $(VIEWS)/dpd_slow.lib
-	ODB=$(FINAL_ODB) VIEWS=$(VIEWS) SPEF_DIR=$(SIGNOFF_SPEF) WORK=$(BUILD)/check_liberty $(OPENROAD) scripts/check_liberty.tcl 2>&1 | tee $(BUILD)/logs/check_liberty.log
+	ODB=$(FINAL_ODB) VIEWS=views VIEWS_SDC=$(VIEWS)/sdc SPEF_DIR=$(SIGNOFF_SPEF) WORK=$(BUILD)/check_liberty $(OPENROAD) scripts/check_liberty.tcl 2>&1 | tee $(BUILD)/logs/check_liberty.log
 
-check-abutment: $(VIEWS)/dpd_slow.lib
-	VIEWS=$(VIEWS) WORK=$(BUILD)/abutment sta -no_init -no_splash -exit scripts/abutment.tcl 2>&1 | tee $(BUILD)/logs/abutment.log
+check-abutment:
+	VIEWS=views WORK=$(BUILD)/abutment sta -no_init -no_splash -exit scripts/abutment.tcl 2>&1 | tee $(BUILD)/logs/abutment.log
 
 check-abutment-drc: $(FINAL_GDS)
 	$(PYTHON_EXE) scripts/abutment_drc.py --gds $(FINAL_GDS) --work $(BUILD)/abutment_drc --threads $(THREADS) 2>&1 | tee $(BUILD)/logs/abutment_drc.log

@@ -97,7 +97,7 @@ proc main {} {
     return
   }
 
-  set ::env(ABUTMENT_VIEWS) [file normalize [optional_env VIEWS build/dpd/views]]
+  set ::env(ABUTMENT_VIEWS) [file normalize [optional_env VIEWS views]]
   foreach corner {slow fast} {
     require_file [file join $::env(ABUTMENT_VIEWS) dpd_$corner.lib]
   }

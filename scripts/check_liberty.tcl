@@ -325,8 +325,8 @@ proc main {} {
   }
 
   require_file [required_env ODB]
-  set views [file normalize [optional_env VIEWS build/dpd/views]]
-  set ::env(CHECK_SDC) [require_file [file join $views sdc dpd_func.sdc]]
+  set views [file normalize [optional_env VIEWS views]]
+  set ::env(CHECK_SDC) [require_file [file join [optional_env VIEWS_SDC build/dpd/views/sdc] dpd_func.sdc]]
   # LIBERTY_CORNERS, not CORNERS: the flow exports CORNERS = slow fast for its own repair.
   set corners [optional_env LIBERTY_CORNERS {slow typical fast}]
   foreach corner $corners {

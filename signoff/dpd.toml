@@ -74,6 +74,20 @@ modes = ["shift"]
 from = ["core_rst_n", "ring_rst_n"]
 reason = "in scan mode the reset pins drive every flop's reset directly, and shift holds them inactive"
 
+# HAND-OFF VIEWS
+# The committed abstract, timing views and pin order must equal those that the run's build just wrote.
+[[rebuilt]]
+committed = "views/dpd.lef"
+built = "build/dpd/views/dpd.lef"
+
+[[rebuilt]]
+committed = "views/dpd_*.lib"
+built = "build/dpd/views/dpd_*.lib"
+
+[[rebuilt]]
+committed = "views/dpd_pin_order.txt"
+built = "build/dpd/views/dpd_pin_order.txt"
+
 # FAULTS
 # Each is planted in a copy of the built project and must turn one of the project's own checks from a
 # pass into a fail. The commands call the check scripts directly, as the make targets do, so that no
@@ -94,17 +108,16 @@ needs = ["build/dpd/6_final.odb"]
 
 [[fault]]
 name = "moved_liberty_arc"
-build = "python3 tests/faults/liberty_arc.py build/dpd/views/dpd_slow.lib tbus_in[3] setup_rising 0.2"
-command = "make -s flow-env CMD='ODB=build/dpd/6_final.odb VIEWS=build/dpd/views SPEF_DIR=build/dpd/spef WORK=build/dpd/check_liberty openroad -no_init -exit -threads 4 scripts/check_liberty.tcl'"
+build = "python3 tests/faults/liberty_arc.py views/dpd_slow.lib tbus_in[3] setup_rising 0.2"
+command = "make -s flow-env CMD='ODB=$(FINAL_ODB) VIEWS=views VIEWS_SDC=$(VIEWS)/sdc SPEF_DIR=$(SIGNOFF_SPEF) WORK=$(BUILD)/check_liberty openroad -no_init -exit -threads 4 scripts/check_liberty.tcl'"
 says = "FAIL slow tbus_in[3]"
-needs = ["build/dpd/6_final.odb", "build/dpd/views/dpd_slow.lib", "build/dpd/views/dpd_typical.lib", "build/dpd/views/dpd_fast.lib", "build/dpd/spef/slow_1p08V_125C.spef", "build/dpd/spef/typ_1p20V_25C.spef", "build/dpd/spef/fast_1p32V_m40C.spef"]
+needs = ["build/dpd/6_final.odb", "build/dpd/spef/slow_1p08V_125C.spef", "build/dpd/spef/typ_1p20V_25C.spef", "build/dpd/spef/fast_1p32V_m40C.spef"]
 
 [[fault]]
 name = "abutment_hold"
-build = "python3 tests/faults/liberty_arc.py build/dpd/views/dpd_fast.lib tbus_in[2] hold_rising 5.0"
-command = "VIEWS=build/dpd/views WORK=build/dpd/abutment sta -no_init -no_splash -exit scripts/abutment.tcl"
+build = "python3 tests/faults/liberty_arc.py views/dpd_fast.lib tbus_in[2] hold_rising 5.0"
+command = "VIEWS=views WORK=build/dpd/abutment sta -no_init -no_splash -exit scripts/abutment.tcl"
 says = "FAIL fast tbus hold"
-needs = ["build/dpd/views/dpd_slow.lib", "build/dpd/views/dpd_fast.lib"]
 
 [[fault]]
 name = "seam_spacing"
