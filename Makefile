@@ -41,7 +41,7 @@ STAMP = python3 scripts/stage_stamp.py
 staged = $(STAMP) check $@ $^ || { $(1) && $(STAMP) write $@ $^; }
 
 .PHONY: test own-checks check-four-state check-clock-tree views check-liberty check-abutment check-abutment-drc scan-sim spef handoff flow-env synth floorplan pdn place cts grt route final gds eco signoff ci-flow check-floorplan \
-  check-floorplan-rejects early pin-order pin-file committed-views clean
+  check-floorplan-rejects early pin-order pin-file committed-views check-lef clean
 
 # SYNTHESIS
 # The RTL's assertions must not reach the netlist, where Yosys would keep them as check cells.
@@ -233,6 +233,11 @@ check-liberty: $(VIEWS)/dpd_slow.lib
 check-abutment:
 	VIEWS=views WORK=$(BUILD)/abutment sta -no_init -no_splash -exit scripts/abutment.tcl 2>&1 | tee $(BUILD)/logs/abutment.log
 
+# The committed abstract against the GDS and the database; the fault shifted_lef_pin runs the same command.
+CHECK_LEF = $(PYTHON_EXE) scripts/check_lef.py --lef views/dpd.lef --gds $(FINAL_GDS) --odb $(FINAL_ODB) --map $(PLATFORM_DIR)/sg13g2.map
+check-lef: $(FINAL_ODB) $(FINAL_GDS)
+	$(CHECK_LEF) 2>&1 | tee $(BUILD)/logs/check_lef.log
+
 check-abutment-drc: $(FINAL_GDS)
 	$(PYTHON_EXE) scripts/abutment_drc.py --gds $(FINAL_GDS) --work $(BUILD)/abutment_drc --threads $(THREADS) 2>&1 | tee $(BUILD)/logs/abutment_drc.log
 
@@ -246,7 +251,7 @@ scan-sim: $(FINAL_ODB) $(FINAL_NETLIST)
 flow-env:
 	$(CMD)
 
-own-checks: check-floorplan check-four-state check-clock-tree check-liberty check-abutment check-abutment-drc scan-sim
+own-checks: check-floorplan check-four-state check-clock-tree check-liberty check-abutment check-abutment-drc scan-sim check-lef
 
 # TEST
 # What CI runs: the model's tests, the bench with coverage and mutants, and the flow through placement.

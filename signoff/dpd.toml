@@ -132,3 +132,10 @@ build = "python3 tests/faults/scan_chain_skip.py build/dpd/6_final.v"
 command = "python3 scripts/scan_shift_sim.py --odb build/dpd/6_final.odb --netlist build/dpd/6_final.v --work build/dpd/scan_sim --jobs 4"
 says = "emerges after 730 edges, FAIL"
 needs = ["build/dpd/6_final.odb", "build/dpd/6_final.v"]
+
+[[fault]]
+name = "shifted_lef_pin"
+build = "python3 tests/faults/lef_pin_shift.py views/dpd.lef tbus_out[3] 0.42"
+command = "make -s flow-env CMD='$(CHECK_LEF)'"
+says = "FAIL signal pins"
+needs = ["build/dpd/6_final.odb", "build/dpd/6_final.gds"]
