@@ -14,6 +14,22 @@ SIGNOFF_TIMING = $(BUILD)/signoff_parasitics
 SIGNOFF_SPEF = $(BUILD)/spef
 export BUILD THREADS
 
+# SIGNED-OFF DATABASE
+# The views, the hand-off and the own checks follow these. The sign-off configuration's layout names the
+# same stage, which the extraction below is given.
+FINAL_ODB ?= $(BUILD)/$(LAYOUT).odb
+FINAL_GDS ?= $(BUILD)/$(LAYOUT).gds
+FINAL_NETLIST ?= $(BUILD)/$(LAYOUT).v
+FINAL_LAYOUT = $(basename $(notdir $(FINAL_ODB)))
+
+# HAND-OFF VIEWS
+# Each view names the commit of its sources: the last one that changed the RTL, the constraints, the flow
+# or the view scripts, marked when these hold uncommitted changes. A rebuild at a later commit so
+# writes the same files, which the committed copies in views/ are compared with.
+VIEW_SOURCES = rtl design.json constraints flow scripts/write_views.tcl scripts/write_pin_order.py
+VIEWS_COMMIT := $(shell git log -1 --format=%H -- $(VIEW_SOURCES))$(if $(shell git status --porcelain -- $(VIEW_SOURCES)),+changes)
+VIEW_FILES = dpd.lef dpd_slow.lib dpd_typical.lib dpd_fast.lib dpd_pin_order.txt
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(BUILD)/orfs NUM_CORES=$(THREADS)
 ORFS_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/dpd/base
@@ -27,7 +43,7 @@ STAMP = python3 scripts/stage_stamp.py
 staged = $(STAMP) check $@ $^ || { $(1) && $(STAMP) write $@ $^; }
 
 .PHONY: test own-checks check-four-state check-clock-tree views check-liberty check-abutment check-abutment-drc scan-sim spef handoff flow-env synth floorplan pdn place cts grt route final gds eco signoff ci-flow check-floorplan \
-  check-floorplan-rejects early pin-order clean
+  check-floorplan-rejects early pin-order pin-file committed-views check-lef clean
 
 # SYNTHESIS
 # The RTL's assertions must not reach the netlist, where Yosys would keep them as check cells.
@@ -51,8 +67,10 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/dpd.pins flow/scripts/floorpla
   flow/scripts/pins.tcl $(STAGE_SCRIPTS)
 	$(call staged,$(OPENROAD) flow/scripts/floorplan.tcl 2>&1 | tee $(BUILD)/logs/2_floorplan.log)
 
-pin-order: $(BUILD)/1_synth.v
-	PIN_ORDER_ONLY=1 $(OPENROAD) flow/scripts/floorplan.tcl 2>&1 | tee $(BUILD)/logs/pin_order.log
+# The flow's own pin order, flow/dpd.pins, rewritten from the floorplan rules. The hand-off's pin order
+# (pin-order) is read back from the signed-off database.
+pin-file: $(BUILD)/1_synth.v
+	PIN_ORDER_ONLY=1 $(OPENROAD) flow/scripts/floorplan.tcl 2>&1 | tee $(BUILD)/logs/pin_file.log
 
 # POWER GRID
 pdn: $(BUILD)/3_pdn.odb
@@ -137,14 +155,16 @@ $(BUILD)/7_eco.def $(BUILD)/7_eco.v $(BUILD)/7_eco.sdc: $(BUILD)/7_eco.odb
 # build, views included, and the own checks follow on the clean build.
 spef: $(SIGNOFF_TIMING)/report.json
 
-$(SIGNOFF_TIMING)/report.json: $(BUILD)/$(LAYOUT).odb $(BUILD)/$(LAYOUT).gds signoff/dpd.toml signoff/dpd.limits.toml
-	signoff run signoff/dpd.toml -D layout=$(LAYOUT) -j $(THREADS) --only parasitics --out $(SIGNOFF_TIMING) 2>&1 | tee $(BUILD)/logs/signoff_parasitics.log
+$(SIGNOFF_TIMING)/report.json: $(FINAL_ODB) $(FINAL_GDS) signoff/dpd.toml signoff/dpd.limits.toml
+	test "$(FINAL_ODB) $(FINAL_GDS)" = "build/dpd/$(FINAL_LAYOUT).odb build/dpd/$(FINAL_LAYOUT).gds" || \
+	  { echo "the sign-off configuration reads build/dpd/LAYOUT.odb and .gds, not $(FINAL_ODB) and $(FINAL_GDS)"; exit 1; }
+	signoff run signoff/dpd.toml -j $(THREADS) -D layout=$(FINAL_LAYOUT) --only parasitics --out $(SIGNOFF_TIMING) 2>&1 | tee $(BUILD)/logs/signoff_parasitics.log
 	rm -rf $(SIGNOFF_SPEF)
 	mkdir -p $(SIGNOFF_SPEF)
 	cp $(SIGNOFF_TIMING)/parasitics/*.spef $(SIGNOFF_SPEF)/
 
-signoff: $(BUILD)/$(LAYOUT).odb $(BUILD)/$(LAYOUT).gds $(BUILD)/layout.png $(VIEWS)/dpd_slow.lib
-	signoff run signoff/dpd.toml -D layout=$(LAYOUT) -j $(THREADS) 2>&1 | tee $(BUILD)/logs/signoff.log
+signoff: $(FINAL_ODB) $(FINAL_GDS) $(BUILD)/layout.png $(addprefix $(VIEWS)/,$(VIEW_FILES))
+	signoff run signoff/dpd.toml -D layout=$(FINAL_LAYOUT) -j $(THREADS) 2>&1 | tee $(BUILD)/logs/signoff.log
 	$(MAKE) own-checks
 
 # CHECKS
@@ -170,36 +190,63 @@ early: $(BUILD)/4_place.odb
 ci-flow: place check-floorplan check-floorplan-rejects early
 
 # OWN CHECKS ON THE FINAL DATABASE
-FINAL_ODB ?= $(BUILD)/$(LAYOUT).odb
-FINAL_GDS ?= $(BUILD)/$(LAYOUT).gds
-FINAL_NETLIST ?= $(BUILD)/$(LAYOUT).v
-
 check-four-state: $(FINAL_NETLIST)
 	python3 scripts/four_state_sim.py --netlist $(FINAL_NETLIST) --work $(BUILD)/four_state 2>&1 | tee $(BUILD)/logs/four_state.log
 
 check-clock-tree: $(FINAL_ODB)
 	ODB=$(FINAL_ODB) $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(BUILD)/logs/clock_tree.log
 
-views: $(VIEWS)/dpd_slow.lib
+# VIEWS
+views: $(VIEWS)/dpd_slow.lib $(VIEWS)/dpd_pin_order.txt
 
 $(VIEWS)/dpd_slow.lib: $(FINAL_ODB) $(SIGNOFF_TIMING)/report.json scripts/write_views.tcl constraints/dpd_func.sdc constraints/dpd_common.sdc
-	ODB=$(FINAL_ODB) OUT=$(VIEWS) SPEF_DIR=$(SIGNOFF_SPEF) $(OPENROAD) scripts/write_views.tcl 2>&1 | tee $(BUILD)/logs/views.log
+	ODB=$(FINAL_ODB) OUT=$(VIEWS) SPEF_DIR=$(SIGNOFF_SPEF) VIEWS_COMMIT=$(VIEWS_COMMIT) $(OPENROAD) scripts/write_views.tcl 2>&1 | tee $(BUILD)/logs/views.log
+
+$(VIEWS)/dpd.lef $(VIEWS)/dpd_typical.lib $(VIEWS)/dpd_fast.lib: $(VIEWS)/dpd_slow.lib
+
+pin-order: $(VIEWS)/dpd_pin_order.txt
+
+$(VIEWS)/dpd_pin_order.txt: $(FINAL_ODB) scripts/write_pin_order.py
+	mkdir -p $(VIEWS)
+	$(PYTHON_ODB) scripts/write_pin_order.py --odb $(FINAL_ODB) --commit "$(VIEWS_COMMIT)" --out $@ 2>&1 | tee $(BUILD)/logs/pin_order.log
+
+# The abstract, the timing views and the pin order are kept in views/ as built, for the own checks and
+# the rebuilt check of every whole run.
+committed-views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
+	mkdir -p views
+	cp $^ views/
 
 # HAND-OFF
-# What chip integration takes: the abstract, the three timing views, the GDS and the final netlist.
+# What chip integration takes, from the signed-off database: GDS, abstract, timing views, netlist and
+# pin order, with the command's own SPEF and the SDC of each mode and corner as the command timed it.
 HANDOFF = $(BUILD)/handoff
-handoff: $(VIEWS)/dpd_slow.lib $(FINAL_GDS) $(FINAL_NETLIST)
+HANDOFF_CORNERS = slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C
+handoff: $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(FINAL_GDS) $(FINAL_NETLIST) $(SIGNOFF_TIMING)/report.json
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(VIEWS)/dpd.lef $(VIEWS)/dpd_slow.lib $(VIEWS)/dpd_typical.lib $(VIEWS)/dpd_fast.lib $(HANDOFF)/
+	cp $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(HANDOFF)/
 	cp $(FINAL_GDS) $(HANDOFF)/dpd.gds
 	cp $(FINAL_NETLIST) $(HANDOFF)/dpd.v
-	cd $(HANDOFF) && sha256sum dpd.lef dpd_slow.lib dpd_typical.lib dpd_fast.lib dpd.gds dpd.v > SHA256SUMS
+	for pair in $(HANDOFF_CORNERS); do \
+	  corner=$${pair%%:*}; name=$${pair#*:}; \
+	  cp $(SIGNOFF_SPEF)/$$name.spef $(HANDOFF)/dpd_$$corner.spef; \
+	  for mode in func shift; do cp $(SIGNOFF_TIMING)/timing/$$mode/$$name/effective.sdc $(HANDOFF)/dpd_$${mode}_$$corner.sdc; done; \
+	done
+	cd $(HANDOFF) && sha256sum $$(ls | sort) > SHA256SUMS.tmp && mv SHA256SUMS.tmp SHA256SUMS
+	cat $(HANDOFF)/SHA256SUMS
 
+# The Liberty comparison and the abutment read the committed views; the comparison takes its constraints
+# from the build, as the views were written.
 check-liberty: $(VIEWS)/dpd_slow.lib
-	ODB=$(FINAL_ODB) VIEWS=$(VIEWS) SPEF_DIR=$(SIGNOFF_SPEF) WORK=$(BUILD)/check_liberty $(OPENROAD) scripts/check_liberty.tcl 2>&1 | tee $(BUILD)/logs/check_liberty.log
+	ODB=$(FINAL_ODB) VIEWS=views VIEWS_SDC=$(VIEWS)/sdc SPEF_DIR=$(SIGNOFF_SPEF) WORK=$(BUILD)/check_liberty $(OPENROAD) scripts/check_liberty.tcl 2>&1 | tee $(BUILD)/logs/check_liberty.log
 
-check-abutment: $(VIEWS)/dpd_slow.lib
-	VIEWS=$(VIEWS) WORK=$(BUILD)/abutment sta -no_init -no_splash -exit scripts/abutment.tcl 2>&1 | tee $(BUILD)/logs/abutment.log
+check-abutment:
+	VIEWS=views WORK=$(BUILD)/abutment sta -no_init -no_splash -exit scripts/abutment.tcl 2>&1 | tee $(BUILD)/logs/abutment.log
+
+# The committed abstract against the GDS and the database; the fault shifted_lef_pin runs the same command.
+CHECK_LEF = $(PYTHON_EXE) scripts/check_lef.py --lef views/dpd.lef --gds $(FINAL_GDS) --odb $(FINAL_ODB) --map $(PLATFORM_DIR)/sg13g2.map
+check-lef: $(FINAL_ODB) $(FINAL_GDS)
+	$(CHECK_LEF) 2>&1 | tee $(BUILD)/logs/check_lef.log
 
 check-abutment-drc: $(FINAL_GDS)
 	$(PYTHON_EXE) scripts/abutment_drc.py --gds $(FINAL_GDS) --work $(BUILD)/abutment_drc --threads $(THREADS) 2>&1 | tee $(BUILD)/logs/abutment_drc.log
@@ -214,7 +261,7 @@ scan-sim: $(FINAL_ODB) $(FINAL_NETLIST)
 flow-env:
 	$(CMD)
 
-own-checks: check-floorplan check-four-state check-clock-tree check-liberty check-abutment check-abutment-drc scan-sim
+own-checks: check-floorplan check-four-state check-clock-tree check-liberty check-abutment check-abutment-drc scan-sim check-lef
 
 # TEST
 # What CI runs: the model's tests, the bench with coverage and mutants, and the flow through placement.
