@@ -138,13 +138,15 @@ ECO_TIMING = $(BUILD)/eco_parasitics
 ECO_SPEF = $(BUILD)/eco_spef
 eco: $(BUILD)/7_eco.odb $(BUILD)/7_eco.gds $(BUILD)/layout.png
 
-$(ECO_TIMING)/report.json: $(BUILD)/6_final.odb $(BUILD)/6_final.gds signoff/dpd.toml signoff/dpd.limits.toml
+# The extraction follows the layout alone. The round takes it as an order-only input, since its report
+# and SPEF files carry dates and would otherwise count as changed inputs.
+$(ECO_TIMING)/report.json: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	signoff run signoff/dpd.toml -D layout=6_final -j $(THREADS) --only parasitics --out $(ECO_TIMING) 2>&1 | tee $(BUILD)/logs/eco_parasitics.log
 	rm -rf $(ECO_SPEF)
 	mkdir -p $(ECO_SPEF)
 	cp $(ECO_TIMING)/parasitics/*.spef $(ECO_SPEF)/
 
-$(BUILD)/7_eco.odb: $(BUILD)/6_final.odb $(ECO_TIMING)/report.json flow/scripts/eco.tcl $(STAGE_SCRIPTS)
+$(BUILD)/7_eco.odb: $(BUILD)/6_final.odb flow/scripts/eco.tcl $(STAGE_SCRIPTS) | $(ECO_TIMING)/report.json
 	$(call staged,ECO_SPEF_DIR=$(ECO_SPEF) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD)/logs/7_eco.log)
 
 $(BUILD)/7_eco.def $(BUILD)/7_eco.v $(BUILD)/7_eco.sdc: $(BUILD)/7_eco.odb
@@ -155,7 +157,7 @@ $(BUILD)/7_eco.def $(BUILD)/7_eco.v $(BUILD)/7_eco.sdc: $(BUILD)/7_eco.odb
 # build, views included, and the own checks follow on the clean build.
 spef: $(SIGNOFF_TIMING)/report.json
 
-$(SIGNOFF_TIMING)/report.json: $(FINAL_ODB) $(FINAL_GDS) signoff/dpd.toml signoff/dpd.limits.toml
+$(SIGNOFF_TIMING)/report.json: $(FINAL_ODB) $(FINAL_GDS)
 	test "$(FINAL_ODB) $(FINAL_GDS)" = "build/dpd/$(FINAL_LAYOUT).odb build/dpd/$(FINAL_LAYOUT).gds" || \
 	  { echo "the sign-off configuration reads build/dpd/LAYOUT.odb and .gds, not $(FINAL_ODB) and $(FINAL_GDS)"; exit 1; }
 	signoff run signoff/dpd.toml -j $(THREADS) -D layout=$(FINAL_LAYOUT) --only parasitics --out $(SIGNOFF_TIMING) 2>&1 | tee $(BUILD)/logs/signoff_parasitics.log
