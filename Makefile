@@ -167,8 +167,10 @@ FINAL_NETLIST ?= $(BUILD)/6_final.v
 check-four-state: $(FINAL_NETLIST)
 	python3 scripts/four_state_sim.py --netlist $(FINAL_NETLIST) --work $(BUILD)/four_state 2>&1 | tee $(BUILD)/logs/four_state.log
 
-check-clock-tree: $(FINAL_ODB)
-	ODB=$(FINAL_ODB) $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(BUILD)/logs/clock_tree.log
+# Insertion and skew on the command's SPEF at slow, typical and fast, one corner a session.
+check-clock-tree: $(FINAL_ODB) $(SIGNOFF_TIMING)/report.json
+	ODB=$(FINAL_ODB) SPEF_DIR=$(SIGNOFF_SPEF) PARASITICS_REPORT=$(SIGNOFF_TIMING)/report.json WORK=$(BUILD)/clock_tree \
+	  $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(BUILD)/logs/clock_tree.log
 
 views: $(VIEWS)/dpd_slow.lib
 

@@ -87,10 +87,10 @@ needs = ["build/dpd/6_final.v"]
 
 [[fault]]
 name = "late_register_clock"
-build = "openroad -python -exit tests/faults/clock_tree_delay.py build/dpd/6_final.odb"
-command = "make -s flow-env CMD='ODB=build/dpd/6_final.odb openroad -no_init -exit -threads 4 scripts/clock_tree_report.tcl'"
+build = "python3 tests/faults/clock_tree_delay.py build/dpd/spef/slow_1p08V_125C.spef"
+command = "make -s flow-env CMD='ODB=build/dpd/6_final.odb SPEF_DIR=build/dpd/spef PARASITICS_REPORT=build/dpd/signoff_parasitics/report.json WORK=build/dpd/clock_tree THREADS=4 openroad -no_init -exit -threads 4 scripts/clock_tree_report.tcl'"
 says = "FAIL core_clk skew"
-needs = ["build/dpd/6_final.odb"]
+needs = ["build/dpd/6_final.odb", "build/dpd/signoff_parasitics/report.json", "build/dpd/spef/slow_1p08V_125C.spef", "build/dpd/spef/typ_1p20V_25C.spef", "build/dpd/spef/fast_1p32V_m40C.spef"]
 
 [[fault]]
 name = "moved_liberty_arc"
