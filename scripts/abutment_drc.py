@@ -5,6 +5,7 @@ import re
 import shutil
 import subprocess
 import sys
+from collections import Counter
 from pathlib import Path
 
 try:
@@ -16,6 +17,8 @@ except ImportError:
     sys.exit(1)
 
 BOUNDARY = (189, 4)  # DIEAREA as the flow streams it
+OWN_LAYOUT = "in the block's own layout"
+KIT_MACRO = re.compile(r"RM_IHPSG13_\w+_bm_bist$")  # the kit's SRAMs
 DECK = Path("ihp-sg13g2", "libs.tech", "klayout", "tech", "drc", "ihp-sg13g2.drc")
 DECK_DONE = re.compile(r"KLayout DRC run for tables '[\w ]+' completed")
 
@@ -32,6 +35,7 @@ def main():
     parser.add_argument("--work", type=Path, default=Path("build/dpd/abutment_drc"))
     parser.add_argument("--seam-um", type=float, default=10.0, help="markers this close to the seam fail")
     parser.add_argument("--margin-um", type=float, default=30.0, help="layout kept beyond that, so clipped edges stay away")
+    parser.add_argument("--edge-um", type=float, default=1.0, help="markers this close to the window's edges are clipping's")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
@@ -88,17 +92,30 @@ def main():
     for name, cell in (("pair", pair), ("west", west), ("east", east)):
         runs[name] = run_deck(args, deck, layout, cell, window, near, name)
     alone = {(rule, str(box)) for name in ("west", "east") for rule, box in runs[name][1]}
-    rules, near_seam, elsewhere = runs["pair"]
+    rules, near_seam, further = runs["pair"]
     own = [(rule, box) for rule, box in near_seam if (rule, str(box)) in alone]
     added = [(rule, box) for rule, box in near_seam if (rule, str(box)) not in alone]
     print(f"deck {deck.name}: {rules} rules; within {args.seam_um:g} um of the seam {len(added)} markers that only the "
-          f"pair has and {len(own)} that a copy alone has too; {elsewhere} markers further out")
+          f"pair has and {len(own)} that a copy alone has too; {len(further)} markers further out")
 
-    # A marker that a copy alone has too is the block's own and is judged by the block's sign-off DRC.
+    # WHERE THE MARKERS LIE
+    # The sign-off DRC takes the kit's SRAMs as black boxes, so a marker inside one is the kit's drawing and is
+    # judged by no whole-GDS run; the block's own markers are. The window's edges cut shapes short.
+    macros = [(inst.cell.name, inst.dbbox().moved(offset, 0), name)
+              for inst in block.each_inst() if KIT_MACRO.match(inst.cell.name)
+              for offset, name in ((0, "west"), (die.width() * dbu, "east"))]
+    if not macros:
+        fail(f"{block.name} places none of the kit's SRAMs")
+    edges = window.to_dtype(dbu).enlarged(-args.edge_um, -args.edge_um)
+    inside = [(rule, box) for rule, box in further if box.inside(edges)]
+    in_macros = sum(1 for rule, box in inside if owner(box, macros) != OWN_LAYOUT)
+    rules_inside = ", ".join(f"{rule} {count}" for rule, count in Counter(rule for rule, box in inside).most_common())
+    print(f"further out: {len(further) - len(inside)} within {args.edge_um:g} um of the window's edges, where clipped "
+          f"shapes end, and {len(inside)} inside the window ({rules_inside or 'none'}), {in_macros} of them inside the kit's SRAMs")
     for rule, box in own[:20]:
-        print(f"note: {rule} at {describe(box)}, in a copy alone too")
+        print(f"note: {rule} at {describe(box)}, in a copy alone too, {owner(box, macros)}")
     for rule, box in added[:20]:
-        print(f"FAIL {rule} at {describe(box)}, only in the pair")
+        print(f"FAIL {rule} at {describe(box)}, only in the pair, {owner(box, macros)}")
     if added:
         print("ABUTMENT DRC FAIL")
         sys.exit(1)
@@ -107,6 +124,13 @@ def main():
 
 def describe(box):
     return f"({box.left:.3f}, {box.bottom:.3f}) to ({box.right:.3f}, {box.top:.3f}) um"
+
+
+def owner(box, macros):
+    for cell, outline, copy in macros:
+        if box.inside(outline):
+            return f"inside the kit's {cell} at ({outline.left:.2f}, {outline.bottom:.2f}) um of the {copy} copy"
+    return OWN_LAYOUT
 
 
 # The kit's deck on one cell clipped to the window: (rules declared, markers near the seam, other markers).
@@ -145,7 +169,7 @@ def run_deck(args, deck, layout, cell, window, near, name):
     if rules == 0:
         fail(f"{report} declares no rule")
     at_seam = []
-    elsewhere = 0
+    elsewhere = []
     for item in database.each_item():
         rule = database.category_by_id(item.category_id()).name()
         boxes = []
@@ -166,7 +190,7 @@ def run_deck(args, deck, layout, cell, window, near, name):
         if box.overlaps(near) or box.inside(near) or box.touches(near):
             at_seam.append((rule, box))
         else:
-            elsewhere += 1
+            elsewhere.append((rule, box))
     return rules, at_seam, elsewhere
 
 
