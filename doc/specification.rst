@@ -255,8 +255,10 @@ fanout of 8 at most, which the kit's Liberty also requires. Memory clock pins
 are sinks of the same tree, balanced with the flops. The limit is 2.7 ns of
 insertion delay and 0.6 ns of skew at slow, so that all four instances and
 the upconverter balance on one chip tree. We aim at 2.4 ns and 0.4 ns, and our
-own script measures both over every register and memory clock pin, because
-the sign-off tool's figures leave the memories out.
+own script measures both over every register and memory clock pin, on the
+sign-off command's extracted parasitics, because the sign-off tool's figures
+leave the memories out. It also gives the minimum and maximum insertion at
+typical and fast, which the chip needs to balance its tree.
 
 Clock gates (``sg13g2_slgcp_1`` behind ``dpd_clock_gate``, test enable on
 ``scan_en``) switch the predistorter, capture, adaptation, each droop bin,

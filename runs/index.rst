@@ -124,4 +124,6 @@ extracted parasitics; the sign-off figures from the command's own
 extraction. The layout picture ``layout.png`` is from the rebuild of
 ``77b908c``. Records: ``synth_time_bins.rst``, ``signoff_run1.rst``,
 ``signoff_run2.rst``, ``signoff_run3.rst``, and ``own_checks.rst`` for the
-project's own checks on the signed-off database, ``eco_trial.rst``.
+project's own checks on the signed-off database, ``eco_trial.rst``,
+``clock_figures.rst`` for the clock tree on the command's parasitics, and
+``seam_markers.rst`` for the seam DRC's notes.

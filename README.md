@@ -13,8 +13,8 @@ The RTL is frozen as of commit `469786c`, and the outline with it: die 1,946.88 
 | core clock setup, func, slow, 5% OCV | slack >= 0 | +0.029 ns | sign-off run 3 |
 | hold, func, fast | slack >= 0 | +0.043 ns | sign-off run 3 |
 | scan shift setup (slow) and hold (fast) | slack >= 0 | +0.781 ns, +0.049 ns | sign-off run 3 |
-| clock insertion, slow, flops and memories | <= 2.7 ns | 2.226 ns | own checks (`make check-clock-tree`) |
-| clock skew, slow, flops and memories | <= 0.6 ns | 0.374 ns | own checks (`make check-clock-tree`) |
+| clock insertion, slow, flops and memories | <= 2.7 ns | 2.162 ns (typical 1.381, fast 0.962) | `make check-clock-tree` on the command's SPEF (`runs/clock_figures.rst`) |
+| clock skew, slow, flops and memories | <= 0.6 ns | 0.323 ns | `make check-clock-tree` on the command's SPEF (`runs/clock_figures.rst`) |
 | clock-pin slew, typical | <= 150 ps | 84.3 ps | sign-off run 3 |
 | port registers from the mean arrival, core_clk, slow | <= 0.5 ns | 0.111 ns | sign-off run 3 |
 | static IR drop per rail | <= 3% (block goal 1.5%) | 0.033% | sign-off run 3 |
@@ -36,7 +36,7 @@ Figures come from sign-off run 3 at commit `5412263`, the own checks run on the 
 
 ## Closed and open
 
-Closed: specification (`doc/`), bit-exact model and bench, full RTL, constraints for `func` and `shift`, flow to GDS with scan, clock tree, routing and fill, the project's own checks and their planted faults, the RTL freeze and the die area.
+Closed: specification (`doc/`), bit-exact model and bench, full RTL, constraints for `func` and `shift`, flow to GDS with scan, clock tree, routing and fill, the project's own checks and their planted faults, the RTL freeze and the die area. The clock-tree check measures on the command's extracted parasitics at slow, typical and fast. The eight `metal1_pin_Offgrid` notes of the seam DRC are a pin box of the kit's single-port SRAM 1 nm off the grid, inside the macros that sign-off takes as black boxes (`runs/seam_markers.rst`).
 
 Open, and known weaknesses:
 - Setup slack at the slow corner is +0.029 ns at sign-off, against +0.385 ns in the flow's own report: the flow repairs on nominal parasitics and the command scales the capacitance by 1.12 at the slow corner. A later change to the layout has little margin.
@@ -44,7 +44,6 @@ Open, and known weaknesses:
 - Six mutants survive the bench (10, 19, 23, 29, 93 and 97 of the last draw); each is argued equivalent in `runs/signoff_run2.rst`, by reasoning only, not by a test or a proof.
 - The RTL latency assertion can fire before reset acts under a random initial state.
 - A short core reset under modelled metastability can leave one ACK in the first status byte three ring cycles after the pin falls.
-- The seam DRC notes eight `metal1_pin_Offgrid` markers near the west edge that one copy alone has too; the sign-off DRC run, which judges the whole GDS, has none.
 - The four-state simulation leaves out `scan_out`: the chains end on data registers, which are unknown until loaded.
 
 ## Tools
