@@ -68,12 +68,6 @@ scheme = "static"
 from = ["inst_id"]
 reason = "instance number strapped at the chip level, constant while either clock runs"
 
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["core_rst_n", "ring_rst_n"]
-reason = "in scan mode the reset pins drive every flop's reset directly, and shift holds them inactive"
-
 # HAND-OFF VIEWS
 # The committed abstract, timing views and pin order must equal those that the run's build just wrote.
 [[rebuilt]]

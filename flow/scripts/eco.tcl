@@ -2,6 +2,7 @@ source flow/scripts/settings.tcl
 set ::clock_tree_built 1
 load_stage $build/6_final.odb
 set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # PARASITICS
 # The round repairs on sign-off's own extraction of the routed database (make spef writes it). Nets that
@@ -32,6 +33,33 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 repair_design
+
+# MACRO OUTPUTS
+# repair_design leaves a net that an SRAM drives, so a read-data net over the macro's 64 fF limit gets a
+# buffer at the pin, which takes the long wire off the macro.
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set violators [sta::redirect_string_end]
+set macro_buffers 0
+foreach line [split $violators "\n"] {
+  if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line - inst_name pin_name]} {
+    continue
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin_box [[$inst findITerm $pin_name] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  set net [get_nets -of_objects [get_pins $inst_name/$pin_name]]
+  set name [regsub -all {[\[\].]} "${inst_name}_${pin_name}" _]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list $x $y] \
+    -buffer_name ${name}_buffer -net_name ${name}_buffered
+  incr macro_buffers
+}
+puts "$macro_buffers macro outputs buffered"
+
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 write_stage_report 7_eco_repaired
