@@ -165,8 +165,9 @@ $(SIGNOFF_TIMING)/report.json: $(FINAL_ODB) $(FINAL_GDS)
 	mkdir -p $(SIGNOFF_SPEF)
 	cp $(SIGNOFF_TIMING)/parasitics/*.spef $(SIGNOFF_SPEF)/
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv where they moved.
 signoff: $(FINAL_ODB) $(FINAL_GDS) $(BUILD)/layout.png $(addprefix $(VIEWS)/,$(VIEW_FILES))
-	signoff run signoff/dpd.toml -D layout=$(FINAL_LAYOUT) -j $(THREADS) 2>&1 | tee $(BUILD)/logs/signoff.log
+	signoff run signoff/dpd.toml -D layout=$(FINAL_LAYOUT) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/logs/signoff.log
 	$(MAKE) own-checks
 
 # CHECKS
