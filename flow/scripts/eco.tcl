@@ -35,28 +35,29 @@ foreach inst [$block getInsts] {
 repair_design
 
 # MACRO OUTPUTS
-# repair_design leaves a net that an SRAM drives, so a read-data net over the macro's 64 fF limit gets a
-# buffer at the pin, which takes the long wire off the macro.
-sta::redirect_string_begin
-report_check_types -max_capacitance -violators
-set violators [sta::redirect_string_end]
+# repair_design leaves a net that an SRAM drives. The SRAM views limit read data to 64 fF, and routing the
+# changed nets again can add a few percent, so every macro output above 57.6 fF at the slow corner gets a
+# buffer at its pin, which takes the long wire off the macro.
+set slow_scene [sta::find_scene slow]
 set macro_buffers 0
-foreach line [split $violators "\n"] {
-  if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line - inst_name pin_name]} {
-    continue
+foreach inst [block_instances] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+      continue
+    }
+    set pin_name [[$iterm getMTerm] getName]
+    set net [get_nets -of_objects [get_pins [$inst getName]/$pin_name]]
+    if {[$net capacitance $slow_scene max] < 57.6e-15} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+    set name [regsub -all {[\[\].]} "[$inst getName]_$pin_name" _]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list $x $y] \
+      -buffer_name ${name}_buffer -net_name ${name}_buffered
+    incr macro_buffers
   }
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set pin_box [[$inst findITerm $pin_name] getBBox]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
-  set net [get_nets -of_objects [get_pins $inst_name/$pin_name]]
-  set name [regsub -all {[\[\].]} "${inst_name}_${pin_name}" _]
-  insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list $x $y] \
-    -buffer_name ${name}_buffer -net_name ${name}_buffered
-  incr macro_buffers
 }
 puts "$macro_buffers macro outputs buffered"
 
