@@ -118,6 +118,42 @@ beside this file.
      - 0
      - 0 (router)
      - 913,960
+   * - rebuild with the command's capacitance spread
+     - ``b5ec2f4``
+     - GDS (``6_final``), 37 minutes on 8 threads
+     - +0.519
+     - 0
+     - -0.014
+     - 0
+     - 0 (router)
+     - 915,653
+   * - the command on that routed database, parasitics and slack
+     - ``bba5e54``
+     - slack: hold at fast fails on 2 endpoints
+     - +0.519
+     - 0
+     - -0.014
+     -
+     -
+     - 915,653
+   * - ECO round 1 on the command's SPEF
+     - ``bba5e54``
+     - ECO and route (``7_eco``); sign-off electrical failed (one SRAM output at 68.47 fF)
+     - +0.502
+     - 0
+     - +0.038
+     - 0
+     - 0 (router)
+     - 915,833
+   * - ECO round 2, SRAM output over its limit buffered
+     - working copy before ``01c5559``
+     - ECO and route; electrical failed (a second SRAM output at 64.86 fF)
+     - +0.502
+     - 0
+     - +0.038
+     - 0
+     - 0 (router)
+     - 915,847
 
 The flow's own figures (first route, rebuild) come from its estimate of the
 extracted parasitics; the sign-off figures from the command's own
