@@ -264,6 +264,27 @@ Clock gates (``sg13g2_slgcp_1`` behind ``dpd_clock_gate``, test enable on
 ``scan_en``) switch the predistorter, capture, adaptation, each droop bin,
 the register file and the ring groups.
 
+Timing closure
+--------------
+
+Sign-off extracts the layout with the kit's nominal rules and scales every
+capacitance by 1.12 at the slow corner and 0.88 at the fast one. The flow
+does the same. Its wire estimates at placement, clock tree and global route
+carry these factors per corner, and the routed and ECO stages extract once
+and read the result at each corner with the factor on its capacitance unit.
+The flow's routed report then agrees with the command's timing within
+1 ps.
+
+Repair runs three times. After the clock tree and after global route it
+works on estimates with 0.05 ns of setup and hold margin. The last round
+(``make eco``) runs on the routed database with the command's own SPEF at
+slow and fast, repairs to 0.1 ns of setup and 0.05 ns of hold, buffers any
+SRAM output above 57.6 fF (90% of its 64 fF limit, which the resizer does not
+repair on a net that a macro drives), and routes the changed nets and every
+clock net again. Its database, ``7_eco``, is the one signed off and handed
+off. The hold margin does not fully survive the clock nets' new routes, so
+the signed-off hold slack at fast is below 0.05 ns.
+
 Power grid
 ----------
 
