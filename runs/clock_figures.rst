@@ -157,6 +157,62 @@ whose database digest was changed (``names no database with the digest of
 build/dpd/6_final.odb``) and on a missing SPEF folder. A copy of the slow
 SPEF with ``*DIVIDER |`` gave the same figures as the original.
 
+On the signed-off database
+--------------------------
+
+The own checks after sign-off run 5 (commit ``e6905f1``, database
+``7_eco`` of ECO round 3, the command's SPEF of that database) gave:
+
+.. list-table:: Insertion from the clock port, ns, no derates
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - min
+     - mean
+     - max
+     - skew
+   * - ``core_clk``
+     - slow
+     - 1.833
+     - 1.983
+     - 2.160
+     - 0.327
+   * - ``ring_clk``
+     - slow
+     - 1.224
+     - 1.254
+     - 1.270
+     - 0.046
+   * - ``core_clk``
+     - typical
+     - 1.170
+     - 1.270
+     - 1.381
+     - 0.211
+   * - ``ring_clk``
+     - typical
+     - 0.773
+     - 0.803
+     - 0.821
+     - 0.048
+   * - ``core_clk``
+     - fast
+     - 0.802
+     - 0.875
+     - 0.960
+     - 0.157
+   * - ``ring_clk``
+     - fast
+     - 0.524
+     - 0.543
+     - 0.561
+     - 0.037
+
+Both clocks are within the specification's 2.7 ns and 0.6 ns at slow
+(``CLOCK TREE PASS``), and the planted fault failed the check in that run's
+``faults`` (7 of 7).
+
 Not checked
 -----------
 

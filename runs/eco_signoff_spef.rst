@@ -80,4 +80,47 @@ SRAM output is above 50 fF.
 Sign-off on the result
 ----------------------
 
-SIGNOFF_RESULT
+The third round (commit ``e294cc0``, 17 new or resized cells, 1,285 nets
+routed again, router and antenna checks clean) buffered both pins. The
+command then passed its electrical, parasitics, slack and clock checks on
+the result, and the whole run on it (sign-off run 5, commit ``e6905f1``)
+passed every check but ``record``, whose committed figures were those of
+run 3:
+
+::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  faults       7 of 7 items passed
+    FAIL  record       21 of 25 items passed
+          fail setup_slack_ns: 0.50221, recorded as 0.028789 (within 0.174)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, the command's
+     - routed database (``6_final``)
+     - after the round (``7_eco``)
+   * - setup, func, slow
+     - +0.519 ns
+     - +0.502 ns
+   * - hold, func, fast
+     - -0.014 ns (2 endpoints)
+     - +0.038 ns
+   * - hold, shift, fast
+     - +0.034 ns
+     - +0.038 ns
+   * - SRAM outputs over 64 fF at slow
+     - 2 (68.50 and 64.83 fF)
+     - 0
+   * - cell area
+     - 915,653 um2
+     - 916,689 um2 (the command's count)
+
+The round is adopted: ``make signoff`` builds and signs off ``7_eco``, and
+the hand-off views come from it. It cost 17 ps of setup, since the clock
+nets are routed again, and mended the two hold misses and the two SRAM
+loads. The setup margin of 0.1 ns that it repairs to was already held
+everywhere in the functional mode.

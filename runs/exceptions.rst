@@ -61,4 +61,36 @@ between the clocks would be bounded rather than reported, which the
 command's crossing check covers by requiring a synchronizer or a qualified
 word at the end of every crossing.
 
-RESULT_SECTION
+Sign-off run 5 (commit ``e6905f1``)
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - constraint pair (line in the common constraints)
+     - func
+     - shift
+   * - reset pins (63, 65)
+     - 7
+     - 0
+   * - ``inst_id[*]`` (67, 69)
+     - 1,512
+     - 1,512
+   * - ``ring_clk`` to ``core_clk`` (81, 83)
+     - 105
+     - 105
+   * - ``core_clk`` to ``ring_clk`` (87, 89)
+     - 43
+     - 43
+   * - endpoints
+     - 1,667
+     - 1,660
+
+Twice (1,667 + 1,660) is 6,654, the command's figure, against 26,497 timed
+endpoints over 13 exceptions (the new case analysis of the reset pins in
+shift is the thirteenth). The reset pair matches nothing in shift, and the
+command accepts it, since it matches paths in ``func``. The strap's pair
+covers 12 more endpoints than in run 3, on the new layout; which ones was
+not traced. The shift mode has no recovery
+or removal item left, where run 3 timed the reset pins against the shift
+clock with no removal check.

@@ -146,7 +146,7 @@ beside this file.
      - 0 (router)
      - 915,833
    * - ECO round 2, SRAM output over its limit buffered
-     - working copy before ``01c5559``
+     - ``49f62aa``
      - ECO and route; electrical failed (a second SRAM output at 64.86 fF)
      - +0.502
      - 0
@@ -155,11 +155,34 @@ beside this file.
      - 0 (router)
      - 915,847
 
+   * - ECO round 3, SRAM outputs above 57.6 fF buffered
+     - ``e294cc0``
+     - ECO and route; electrical, parasitics, slack and clocks pass
+     - +0.502
+     - 0
+     - +0.038
+     - 0
+     - 0 (router)
+     - 915,862
+   * - sign-off run 5, on ECO round 3
+     - ``e6905f1``
+     - whole sign-off; every check passes but ``record`` (figures moved)
+     - +0.502
+     - 0
+     - +0.038
+     -
+     - 0 (kit deck)
+     - 916,689
+
 The flow's own figures (first route, rebuild) come from its estimate of the
 extracted parasitics; the sign-off figures from the command's own
-extraction. The layout picture ``layout.png`` is from the rebuild of
-``77b908c``. Records: ``synth_time_bins.rst``, ``signoff_run1.rst``,
+extraction. The layout picture ``layout.png`` is of the ECO round 3 database
+(``7_eco``, flow of ``e294cc0``). Records: ``synth_time_bins.rst``, ``signoff_run1.rst``,
 ``signoff_run2.rst``, ``signoff_run3.rst``, and ``own_checks.rst`` for the
 project's own checks on the signed-off database, ``eco_trial.rst``,
-``clock_figures.rst`` for the clock tree on the command's parasitics, and
-``seam_markers.rst`` for the seam DRC's notes.
+``clock_figures.rst`` for the clock tree on the command's parasitics,
+``seam_markers.rst`` for the seam DRC's notes, ``flow_timing.rst`` for the
+flow's timing against the command's, ``eco_signoff_spef.rst`` for the ECO
+rounds on the command's parasitics, ``exceptions.rst`` for what the timing
+exceptions cover, and ``release.rst`` for sign-off run 5 and the release
+run.

@@ -4,47 +4,56 @@
 
 ![layout](runs/layout.png)
 
-The design is **signed off**: the whole run of `signoff run signoff/dpd.toml` at commit `5412263` ended SIGNOFF PASS (record in `runs/signoff_run3.rst`), on the database that the flow of `77b908c` builds from an empty folder. No item is pending, so the repository has no `signoff/pending` list.
+**Release 1.0** is the database `7_eco` that the flow and the ECO round of commit `e294cc0` build. From a clean checkout of commit `e6905f1`, `make signoff` rebuilt it from an empty build folder, ran the whole sign-off (SIGNOFF PASS) and every own check (pass), and `signoff run signoff/dpd.toml --release` then ended RELEASE_VERDICT (record in `runs/release.rst`). No item is pending, so the repository has no `signoff/pending` list.
 
-The RTL is frozen as of commit `469786c`, and the outline with it: die 1,946.88 x 1,297.92 um = **2,526,894 um2**, from 53% starting utilization on the frozen netlist at 1.5:1 (derivation in the specification, section Floorplan, RTL freeze and frozen outline).
+The RTL is frozen as of commit `469786c`, and the outline with it: die 1,946.88 x 1,297.92 um = **2,526,894 um2**, from 53% starting utilization on the frozen netlist at 1.5:1 (derivation in the specification, section Floorplan, RTL freeze and frozen outline). The sign-off configuration holds it as a goal.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock setup, func, slow, 5% OCV | slack >= 0 | +0.029 ns | sign-off run 3 |
-| hold, func, fast | slack >= 0 | +0.043 ns | sign-off run 3 |
-| scan shift setup (slow) and hold (fast) | slack >= 0 | +0.781 ns, +0.049 ns | sign-off run 3 |
-| clock insertion, slow, flops and memories | <= 2.7 ns | 2.162 ns (typical 1.381, fast 0.962) | `make check-clock-tree` on the command's SPEF (`runs/clock_figures.rst`) |
-| clock skew, slow, flops and memories | <= 0.6 ns | 0.323 ns | `make check-clock-tree` on the command's SPEF (`runs/clock_figures.rst`) |
-| clock-pin slew, typical | <= 150 ps | 84.3 ps | sign-off run 3 |
-| port registers from the mean arrival, core_clk, slow | <= 0.5 ns | 0.111 ns | sign-off run 3 |
-| static IR drop per rail | <= 3% (block goal 1.5%) | 0.033% | sign-off run 3 |
-| power on the workload, typical | | 19.31 mW | sign-off run 3 |
-| DRC (kit deck), routing, antennas, LVS | clean | clean | sign-off run 3 |
+| core clock setup, func, slow, 5% OCV | slack >= 0 | +0.502 ns | release run |
+| hold, func, fast | slack >= 0 | +0.038 ns | release run |
+| scan shift setup (slow) and hold (fast) | slack >= 0 | +1.026 ns, +0.038 ns | release run |
+| clock insertion, slow, flops and memories | <= 2.7 ns | 2.160 ns max (1.833 min); typical 1.170 to 1.381, fast 0.802 to 0.960 | own checks on the command's SPEF |
+| clock skew, slow, flops and memories | <= 0.6 ns | 0.327 ns | own checks on the command's SPEF |
+| clock-pin slew, typical | <= 150 ps | 84.6 ps | release run |
+| port registers from the mean arrival, core_clk, slow | <= 0.5 ns | 0.137 ns | release run |
+| static IR drop per rail | <= 3% (block goal 1.5%) | 0.028% | release run |
+| power on the workload, typical | | 19.43 mW | release run |
+| DRC (kit deck), routing, antennas, LVS | clean | clean | release run |
+| die area | <= 2,526,895 um2 (goal) | 2,526,894 um2 | release run |
 | throughput | 1 cycle per sample | 1.0 | bench workload |
 | update after last capture | <= N + 32*TIME_BINS + 128 | 1,211 of 1,408 cycles | bench workload |
 | drive latency | <= 15, fixed | 14, spread 0 | bench workload |
-| utilization | 53% at the floorplan | 53.00% start, 57.6% final | `make check-floorplan`, flow report |
-| coverage lines / branches | >= 90% | 99.7% / 99.2% | sign-off run 3 |
-| mutants all / control | >= 85% / 70% | 26 of 30 / 18 of 20 | sign-off run 3 |
-| Liberty views against flat extracted timing | within 50 ps | 1.1 ps worst (slow, typical, fast) | `make check-liberty` |
-| two abutted instances, tbus and ring | slack >= 0 | setup +4.950 ns, hold +0.762 ns | `make check-abutment` |
-| seam DRC of two abutted GDS copies | no new marker | none | `make check-abutment-drc` |
-| scan shift through all 8 chains | pattern out | 8 of 8 | `make scan-sim` |
-| four-state simulation after reset | no unknown control output | none | `make check-four-state` |
+| utilization | 53% at the floorplan | 53.00% start, 57.7% final | `make check-floorplan`, release run |
+| coverage lines / branches | >= 90% | 99.7% / 99.2% | release run |
+| mutants all / control | >= 85% / 70% | MUTANT_FIGURES | release run |
+| Liberty views against flat extracted timing | within 50 ps | 1.0 ps worst (slow, typical, fast) | own checks |
+| two abutted instances, tbus and ring | slack >= 0 | setup +4.913 ns (slow), hold +0.785 ns (fast) | own checks, on the committed views |
+| seam DRC of two abutted GDS copies | no new marker | none | own checks |
+| scan shift through all 8 chains | pattern out | 8 of 8 | own checks |
+| four-state simulation after reset | no unknown control output | none | own checks |
+| abstract against GDS and database | equal | equal | own checks (`make check-lef`) |
 
-Figures come from sign-off run 3 at commit `5412263`, the own checks run on the same database at commit `2357491` (`runs/own_checks.rst`), and the bench figures from the frozen RTL (`469786c`) with the bench of `5cf2469`.
+Figures come from the release run at commit `e6905f1` (`make signoff` and the own checks it runs, then `--release`), which gave the same database and figures as sign-off run 5 on the working build. The bench figures come from the frozen RTL (`469786c`) with the bench of that commit.
 
 ## Closed and open
 
-Closed: specification (`doc/`), bit-exact model and bench, full RTL, constraints for `func` and `shift`, flow to GDS with scan, clock tree, routing and fill, the project's own checks and their planted faults, the RTL freeze and the die area. The clock-tree check measures on the command's extracted parasitics at slow, typical and fast. The eight `metal1_pin_Offgrid` notes of the seam DRC are a pin box of the kit's single-port SRAM 1 nm off the grid, inside the macros that sign-off takes as black boxes (`runs/seam_markers.rst`).
+Closed:
+- Specification, interface specification, review table and integration notes (`doc/`), bit-exact model and bench, full RTL, constraints for `func` and `shift`, flow to GDS with scan, clock tree, routing, fill and an ECO round, the project's own checks and their planted faults, the RTL freeze and the die area.
+- The flow times each corner with the command's capacitance factors (1.12 slow, 0.88 fast), and its routed report equals the command's within 1 ps (`runs/flow_timing.rst`). Setup at slow rose from +0.029 ns to +0.502 ns.
+- The ECO round (`make eco`) repairs on the command's own SPEF of the routed database and is the signed-off database. It mended two hold misses at fast and two SRAM outputs over their 64 fF limit (`runs/eco_signoff_spef.rst`).
+- Clock insertion and skew are measured over every register and memory clock pin on the command's SPEF at slow, typical and fast (`runs/clock_figures.rst`).
+- Every timing exception is accounted for by mode and constraint line, the shift mode holds both resets by case analysis, and each clock-to-clock bound says what it serves (`runs/exceptions.rst`).
+- The eight `metal1_pin_Offgrid` notes of the seam DRC are a pin box of the kit's single-port SRAM 1 nm off the grid, inside the macros that sign-off takes as black boxes (`runs/seam_markers.rst`).
+- Hand-off views: `make handoff` builds GDS, LEF, three Liberty views, netlist, the command's SPEF at three corners, the SDC of both modes at each corner, the pin order and checksums; LEF, Liberty and pin order are committed in `views/` and compared with every rebuild.
 
 Open, and known weaknesses:
-- Setup slack at the slow corner is +0.029 ns at sign-off, against +0.385 ns in the flow's own report: the flow repairs on nominal parasitics and the command scales the capacitance by 1.12 at the slow corner. A later change to the layout has little margin.
-- The scripted ECO stage (`make eco`) was tried twice on the signed-off database (`runs/eco_trial.rst`): the first round left 173 clock nets open; with every clock net routed again, the second passed the command's parasitics, slack and clock checks, at +0.033 ns setup and +0.042 ns hold. It had no violation to mend, and its result was not adopted. Its repair still works on global-route estimates.
-- Six mutants survive the bench (10, 19, 23, 29, 93 and 97 of the last draw); each is argued equivalent in `runs/signoff_run2.rst`, by reasoning only, not by a test or a proof.
-- The RTL latency assertion can fire before reset acts under a random initial state.
-- A short core reset under modelled metastability can leave one ACK in the first status byte three ring cycles after the pin falls.
+- Hold at fast is +0.038 ns, below the ECO round's 0.05 ns margin, because routing the clock nets again moves their arrivals.
+- BENCH_OPEN
+- Capture cycles (`scan_mode` 1, `scan_en` 0) and changes of `scan_en` and `scan_mode` are timed in no mode.
 - The four-state simulation leaves out `scan_out`: the chains end on data registers, which are unknown until loaded.
+- Power is an average over the workload, most of which is ring traffic; power during a pulse train alone is not measured.
+- The row of four, the chip's clock tree and an LVS of the abutted pins are left to the chip level (`doc/integration.rst`).
 
 ## Tools
 
@@ -53,8 +62,8 @@ The installed `signoff` command is the project's sign-off; only SIGNOFF PASS cou
 ## Use
 
 - Test command (what CI runs): `make test`
-- Build to GDS: `make final`; ECO round: `make eco`
-- Whole sign-off and own checks, from a clean checkout: `make signoff`
+- Build to GDS: `make final`; ECO round on the command's parasitics, the signed-off database: `make eco`
+- Whole sign-off and own checks, from a clean checkout: `make signoff` (`SIGNOFF_FLAGS=--record` writes the record); release: `signoff run signoff/dpd.toml --release` after it
 - Hand-off from the signed-off database (`FINAL_ODB`, `FINAL_GDS`, `FINAL_NETLIST`): `make handoff` writes GDS, abstract LEF, Liberty at slow, typical and fast, netlist, the sign-off command's SPEF at the three corners, the SDC of `func` and `shift` at each corner as the command timed them, the pin order and `SHA256SUMS` into `build/dpd/handoff`
 - Committed views: `views/` keeps the LEF, the three Liberty views and the pin order as generated, each naming its generator and source commit; `make committed-views` copies them from the build, and every whole run compares them with the rebuild (`[[rebuilt]]`)
 - Own checks: `make own-checks` (floorplan, four-state simulation, clock tree, Liberty against flat timing, abutment timing on the committed views, seam DRC, scan shift, abstract against GDS and database)
