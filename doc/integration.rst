@@ -4,25 +4,27 @@ Integration notes for the predistorter macro
 The ``dpd`` macro is placed four times in an abutted row on the exciter
 chip, one instance for each transmit channel. Every instance is the same
 GDS. The chip team takes the GDS, the abstract LEF, the Liberty views at
-slow, typical and fast, the final netlist and the pin order, with the SPEF
-and SDC beside them, all from ``make handoff`` on the signed-off database.
-These notes give what the chip needs to place the row, balance its clock
-tree on it, power it and run its scan. The ports and their behaviour are
-in the interface specification, and the floorplan and budgets are derived
-in the specification.
+slow, typical and fast, the netlist and the pin order, with the SPEF and
+SDC beside them. ``make handoff`` gathers them with their checksums from
+the ECO round's database (``7_eco``), which is the one signed off and
+handed off. These notes give what the chip needs to place the row, balance
+its clock tree on it, power it and run its scan. The ports and their
+behaviour are in the interface specification, and the floorplan and
+budgets are derived in the specification.
 
-Figures here come from sign-off run 3 at commit ``5412263``, on the
-database that the flow of ``77b908c`` builds, unless a table names another
-source. A later whole run replaces them, table cell by table cell. The
-sources are named as follows:
+Figures here come from sign-off run 5 (commit ``e6905f1``), the whole run
+of the sign-off command on that database, unless a table names another
+source. Its only failing check was ``record``, since the committed record
+still held the figures of an earlier run. The sources are named as
+follows:
 
-- run 3: the sign-off command's report and outputs of that run (record in
-  ``runs/``, Third whole sign-off run);
-- run 3 database: a query of the database and GDS that run 3 judged;
-- run 3 views: the LEF and Liberty views written from that database with
-  run 3's own extraction;
-- own checks: the project's checks on that database at commit ``2357491``
-  (record in ``runs/``, Own checks on the signed-off database).
+- run 5: the sign-off command's report and outputs of that run;
+- run 5 database: a query of the database and GDS that run 5 judged;
+- run 5 views: the LEF, the Liberty views and the pin order written from
+  that database with the command's extraction, the same files as those
+  committed in ``views/`` (run 5's ``rebuilt`` check found them equal);
+- own checks at ``e6905f1``: the project's checks (``make own-checks``) on
+  the run 5 database at commit ``e6905f1``.
 
 The row
 -------
@@ -36,10 +38,10 @@ The row
      - source
    * - die (instance outline)
      - 1,946.88 x 1,297.92 um
-     - run 3
+     - run 5
    * - instance pitch along the row
      - 1,946.88 um, equal to the die width, no gap
-     - run 3
+     - run 5
    * - instance origins, west to east
      - x = 0, 1,946.88, 3,893.76 and 5,840.64 um, same y
      - from the die width
@@ -48,10 +50,10 @@ The row
      - from the die width
    * - orientation
      - R0 for all four
-     - own checks
+     - own checks at ``e6905f1``
    * - abutted pin pairs
      - 17 (``tbus`` 8, ``ring_*_data`` 8, ``ring_*_frame`` 1), Metal3
-     - run 3 database
+     - run 5 database
 
 All four instances use the same GDS in the same orientation, R0, which is
 the orientation of the seam DRC below. Each east pin lies at the same
@@ -94,24 +96,34 @@ The block checks a pair of instances, not the row of four:
      - result
      - source
    * - timing bus across the edge, setup, slow
-     - +4.950 ns
-     - own checks
+     - +4.913 ns
+     - own checks at ``e6905f1``
    * - timing bus across the edge, hold, fast
-     - +0.766 ns
-     - own checks
+     - +0.803 ns
+     - own checks at ``e6905f1``
    * - ring data across the edge, hold, fast
-     - +0.762 ns
-     - own checks
+     - +0.785 ns
+     - own checks at ``e6905f1``
    * - ring frame across the edge, hold, fast
-     - +0.897 ns
-     - own checks
+     - +0.828 ns
+     - own checks at ``e6905f1``
    * - seam DRC of two GDS copies (kit deck)
      - no marker that one copy alone lacks
-     - own checks
+     - own checks at ``e6905f1``
 
-The abutment timing is taken from the Liberty views with equal latency at
-both instances' clock pins and 5% derates. A chip skew between neighbouring
-clock pins, the eastern one later, comes off these hold figures.
+The abutment timing is taken from the committed Liberty views (run 5
+views) with equal latency at both instances' clock pins and 5% derates. A
+chip skew between neighbouring clock pins, the eastern one later, comes off
+these hold figures.
+
+The seam DRC notes eight ``metal1_pin_Offgrid`` markers about 9 um east of
+the seam, which one copy alone has too. They are the corners of two Metal1
+pin boxes drawn 1 nm off the 5 nm grid inside the kit's single-port SRAM
+(``RM_IHPSG13_1P_512x32_c2_bm_bist``), on a layer that makes no mask.
+Sign-off takes the SRAMs as black boxes and does not see them. A chip-level
+DRC that opens the kit's SRAMs will report such a box for every bit-line
+driver, 2,048 markers in each instance (record in ``runs/``, Seam DRC
+markers of the kit's SRAM).
 
 Clocks
 ------
@@ -124,22 +136,23 @@ Clocks
      - place
      - func
      - shift
-     - input load slow / typical / fast (run 3 views)
+     - input load slow / typical / fast (run 5 views)
    * - ``core_clk``
      - south, Metal4, x = 1,013.28 um
      - 8.68 ns
      - 40 ns
-     - 117.8 / 110.9 / 104.5 fF
+     - 116.6 / 109.8 / 103.5 fF
    * - ``ring_clk``
      - south, Metal4, x = 1,016.16 um
      - 50 ns
      - 40 ns
-     - 97.3 / 92.6 / 88.3 fF
+     - 104.7 / 99.2 / 94.2 fF
 
-The input load is the pin's wire and the input of the clock buffer behind
-it (an antenna diode and ``sg13g2_buf_16``). The block's constraints drive
-each clock pin from ``sg13g2_buf_4``, and run 3 met the clock-pin slew limit
-of 150 ps at typical inside the block with 84.3 ps.
+The input load is the pin's wire, an antenna diode and two
+``sg13g2_buf_16`` behind it, the root buffer of the tree and a delay buffer
+(run 5 database). The block's constraints drive each clock pin from
+``sg13g2_buf_4``, and run 5 met the clock-pin slew limit of 150 ps at
+typical inside the block with 84.6 ps.
 
 ``core_clk`` and ``ring_clk`` are asynchronous in functional operation.
 Every path between them is a synchronized crossing bounded inside the
@@ -157,59 +170,73 @@ limits are 2.7 ns of insertion and 0.6 ns of skew at slow.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 10 16 16 46
+   :widths: 14 12 12 12 12 12 12
 
    * - clock
      - corner
-     - min (run 3 views)
-     - max (run 3 views)
-     - min and max over every register and memory clock pin
+     - arc min
+     - arc max
+     - sinks min
+     - sinks max
+     - sinks skew
    * - ``core_clk``
      - slow
      - 1.612 ns
-     - 1.942 ns
-     - to come from ``make check-clock-tree`` (insertion min, insertion
-       max, slow, extracted); on placement estimates 1.852 and 2.226 ns,
-       skew 0.374 ns (own checks)
+     - 1.943 ns
+     - 1.833 ns
+     - 2.160 ns
+     - 0.327 ns
    * - ``core_clk``
      - typical
-     - 1.045 ns
-     - 1.257 ns
-     - to come from ``make check-clock-tree`` (insertion min, insertion
-       max, typical)
+     - 1.043 ns
+     - 1.259 ns
+     - 1.170 ns
+     - 1.381 ns
+     - 0.211 ns
    * - ``core_clk``
      - fast
-     - 0.741 ns
-     - 0.894 ns
-     - to come from ``make check-clock-tree`` (insertion min, insertion
-       max, fast)
+     - 0.735 ns
+     - 0.893 ns
+     - 0.802 ns
+     - 0.960 ns
+     - 0.157 ns
    * - ``ring_clk``
      - slow
-     - 1.021 ns
-     - 1.060 ns
-     - to come from ``make check-clock-tree`` (insertion min, insertion
-       max, slow, extracted); on placement estimates 1.238 and 1.286 ns,
-       skew 0.048 ns (own checks)
+     - 1.010 ns
+     - 1.063 ns
+     - 1.224 ns
+     - 1.270 ns
+     - 0.046 ns
    * - ``ring_clk``
      - typical
-     - 0.661 ns
+     - 0.650 ns
      - 0.703 ns
-     - to come from ``make check-clock-tree`` (insertion min, insertion
-       max, typical)
+     - 0.773 ns
+     - 0.821 ns
+     - 0.048 ns
    * - ``ring_clk``
      - fast
-     - 0.458 ns
-     - 0.513 ns
-     - to come from ``make check-clock-tree`` (insertion min, insertion
-       max, fast)
+     - 0.457 ns
+     - 0.495 ns
+     - 0.524 ns
+     - 0.561 ns
+     - 0.037 ns
 
-The view figures are the ``min_clock_tree_path`` and ``max_clock_tree_path``
-arcs that ``write_timing_model`` gives each clock pin, on the extracted
-parasitics, without derates and with an ideal edge at the pin. The sign-off
-command, with the constraints' driver at the pin and 5% derates, put the
-mean clock arrival at the port registers at 2.019, 1.291 and 0.888 ns for
-``core_clk`` and 1.232, 0.790 and 0.535 ns for ``ring_clk`` at slow,
-typical and fast (run 3). The port budgets below count from that mean.
+The arc figures are the ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs that ``write_timing_model`` gives each clock pin in the run 5 views,
+on the extracted parasitics, without derates and with an ideal edge at the
+pin. The sink figures are the minimum and maximum over every register and
+memory clock pin (5,124 on ``core_clk``, 8 of them on SRAMs, and 929 on
+``ring_clk``), from ``make check-clock-tree`` on the command's SPEF without
+derates (own checks at ``e6905f1``). They take the edge that the
+constraints' ``sg13g2_buf_4`` gives the pin and count from the pin, so they
+lie 0.07 ns (fast) to 0.22 ns (slow) above the arcs.
+
+The sign-off command, with the constraints' driver at the pin, put the
+mean clock arrival at the registers at 1.983, 1.270 and 0.875 ns for
+``core_clk`` and 1.254, 0.803 and 0.543 ns for ``ring_clk`` at slow,
+typical and fast (run 5), equal to the sinks' mean above. The
+port budgets below count from that mean.
 
 Resets
 ------
@@ -242,7 +269,8 @@ reset clears ``CONTROL.ENABLE``, so the host must set it again before the
 instance takes pulses.
 
 In ``scan_mode`` the reset pins drive the flops' resets directly. Both must
-be held high during shift.
+be held high during shift. The shift constraints hold both at 1 by case
+analysis, so no reset edge is timed against the shift clock.
 
 Scan
 ----
@@ -254,7 +282,7 @@ Scan
    * - chains
      - ports
      - clock
-     - flops in each (own checks)
+     - flops in each (own checks at ``e6905f1``)
    * - 0 to 5
      - ``scan_in[5:0]``, ``scan_out[5:0]``
      - ``core_clk``
@@ -277,12 +305,12 @@ memory enables off. In functional operation both are 0. The longest chain
 needs 929 shift cycles, 37.16 us at 25 MHz.
 
 In shift every scan port has a budget of 16 ns in and out against its
-chain's clock. Run 3 timed shift with +0.781 ns setup at slow and
-+0.049 ns hold at fast, and the scan shift simulation of the final netlist
-passed a pattern through all eight chains (own checks). The chain order
-is in the final netlist. The SRAMs are on no chain, their enables are held
-off in ``scan_mode``, and their BIST pins are tied inactive inside the
-block, so the chip's scan does not test them.
+chain's clock. Run 5 timed shift with +1.026 ns setup at slow and
++0.038 ns hold at fast, and the scan shift simulation of the netlist
+passed a pattern through all eight chains (own checks at ``e6905f1``). The
+chain order is in the netlist. The SRAMs are on no chain, their enables
+are held off in ``scan_mode``, and their BIST pins are tied inactive inside
+the block, so the chip's scan does not test them.
 
 Power
 -----
@@ -301,22 +329,22 @@ rails and horizontal Metal5 straps.
      - source
    * - VDD
      - 49 straps, centres x = 13.44 + 40k um (k = 0 to 48)
-     - run 3 database
+     - run 5 database
    * - VSS
      - 48 straps, centres x = 33.44 + 40k um (k = 0 to 47)
-     - run 3 database
+     - run 5 database
    * - width
      - 4.0 um
-     - run 3 database
+     - run 5 database
    * - pitch
      - 40 um for each net, VDD and VSS alternating every 20 um
-     - run 3 database
+     - run 5 database
    * - extent
      - y = 7.34 to 1,289.20 um at least
-     - run 3 database
+     - run 5 database
    * - symmetry
      - mirror image about x = 973.44 um, where a VDD strap is centred
-     - run 3 database
+     - run 5 database
 
 The alternation breaks at the seam. The last VDD strap of one instance
 (centre 1,933.44 um) and the first of the next (centre 1,960.32 um in row
@@ -331,23 +359,23 @@ TopMetal2 grid connects to the straps by TopVia2 anywhere along them.
      - value
      - source
    * - current per rail, one instance
-     - 16.09 mA on VDD and on VSS
-     - run 3
+     - 16.19 mA on VDD and on VSS
+     - run 5
    * - current per rail, row of four
-     - 64.4 mA
-     - 4 x run 3
+     - 64.8 mA
+     - 4 x run 5
    * - current per VDD strap
-     - 0.10 to 0.61 mA
-     - run 3
+     - 0.10 to 0.53 mA
+     - run 5
    * - current per VSS strap
-     - 0.12 to 0.61 mA
-     - run 3
+     - 0.11 to 0.56 mA
+     - run 5
    * - static drop, VDD
-     - 0.287 mV (0.024%)
-     - run 3
+     - 0.333 mV (0.028%)
+     - run 5
    * - static drop, VSS
-     - 0.39 mV (0.0325%)
-     - run 3
+     - 0.276 mV (0.023%)
+     - run 5
    * - block's share of the drop limit
      - 1.5% (18 mV) of the specification's 3% per rail
      - specification
@@ -362,17 +390,24 @@ Routing over the block
 ----------------------
 
 TopMetal2 belongs to the chip over the whole outline, and the block draws
-nothing on TopMetal2 or TopVia2 (run 3 database). TopMetal1 inside the
+nothing on TopMetal2 or TopVia2 (run 5 database). TopMetal1 inside the
 outline is the block's, and the chip may only land TopVia2 on its straps.
 Metal1 to Metal5 are the block's everywhere except at the 124 signal pin
-shapes. The abstract of the run 3 views says the same: obstruction on
-Metal1 to TopMetal1 over the whole die, the signal pins on Metal3 (west and
-east) and Metal4 (south and north), and the straps as the VDD and VSS pins.
+shapes. The abstract of the run 5 views has an obstruction on Metal1 to
+Metal5 over the whole die but for a window at each signal pin (the pin
+grown by its layer's spacing), the signal pins on Metal3 (west and east)
+and Metal4 (south and north), and the straps as the VDD and VSS pins. It
+has no obstruction on TopMetal1, where the block draws only the straps, so
+the chip's router must be kept off TopMetal1 over the block by a rule of
+its own. The project's LEF check compared the abstract with the GDS and the
+database (die, pins, straps, obstruction and TopMetal2) and passed (own
+checks at ``e6905f1``).
 
 South pins sit between x = 1,013.28 and 1,093.92 um at a 1.44 um pitch,
 north pins between 1,030.56 and 1,076.64 um, and west and east pins between
 y = 635.46 and 662.34 um at a 1.68 um pitch, all pin centres from the die's
-lower left corner. The pin order file gives every pin.
+lower left corner. The pin order file, read from the database, gives every
+pin.
 
 Port budgets, drivers and loads
 -------------------------------
@@ -447,16 +482,17 @@ the block's constraints hold them for the functional mode.
      - ``sg13g2_buf_4``
 
 In shift every port has 16 ns in and out. Every input enters through an
-antenna diode and a buffer beside its pin. Every output leaves from an
-``sg13g2_buf_1`` (run 3 database), whose load the kit's Liberty limits to
-300 fF. Run 3 signed off with these drivers and loads. The chip must
+antenna diode and a buffer, which on ``tbus_in`` and ``fb_valid`` is a hold
+delay cell (``sg13g2_dlygate4sd3_1``). Every output leaves from an
+``sg13g2_buf_1`` (run 5 database), whose load the kit's Liberty limits to
+300 fF. Run 5 timed the block with these drivers and loads. The chip must
 time a slower edge at an input, or a larger load at an output, itself.
 
 Timing views
 ------------
 
-Each Liberty view is written by ``write_timing_model`` from the final
-netlist, with the command's extracted parasitics of its corner and the
+Each Liberty view is written by ``write_timing_model`` from the run 5
+database, with the command's extracted parasitics of its corner and the
 functional constraints, leaving out the driving cell at the inputs, which
 the tool would count into every arc. A view holds, for every port bit:
 
@@ -466,13 +502,16 @@ the tool would count into every arc. A view holds, for every port bit:
 - on each clock pin, the earliest and latest clock arrival inside the block.
 
 Each view has 181 port arcs. Compared with flat timing of the extracted
-layout, the worst difference over 478 port figures is 0.8 ps at slow,
-1.0 ps at typical and 1.1 ps at fast (own checks).
+layout, the worst difference over 478 port figures is 1.0 ps at slow,
+typical and fast (own checks at ``e6905f1``). The abstract, the three
+views and the pin order are committed in ``views/``, each naming its
+generator and the commit it was built at, and every whole sign-off run
+compares them with its rebuild.
 
 The views leave out:
 
-- paths inside the block, which run 3 signed off (setup +0.029 ns at slow,
-  hold +0.043 ns at fast, functional mode);
+- paths inside the block, which run 5 timed (setup +0.502 ns at slow,
+  hold +0.038 ns at fast, functional mode);
 - derates, so the chip's own OCV derates apply to the arcs;
 - the input edge, since the arcs are taken with an ideal transition at the
   pin;
@@ -481,12 +520,13 @@ The views leave out:
 - the shift mode, though the scan ports' arcs describe the same paths,
   which the chip times at the 40 ns shift period;
 - limits on slew and capacitance at the pins, power and leakage, crosstalk,
-  and minimum pulse width at the clock pins (run 3 checked pulse width
+  and minimum pulse width at the clock pins (run 5 checked pulse width
   inside the block with 50% duty cycle clocks).
 
-For a flat check at the chip level, the final netlist, the SPEF at each
-corner and the block's SDC for ``func`` and ``shift`` stand in for the
-views.
+For a flat check at the chip level, ``make handoff`` also gathers the
+command's SPEF at each corner and the SDC of ``func`` and ``shift`` at each
+corner as the command timed them, which stand in for the views with the
+netlist.
 
 Power on the workload
 ---------------------
@@ -494,8 +534,8 @@ Power on the workload
 The workload is the bench's sustained run: reset, a 1,024-sample waveform
 and the gain table loaded over the ring, four back-to-back 1,024-sample
 pulses with adaptation and droop, and read-back. Power is taken on the
-final netlist with extracted parasitics, in the functional mode at
-typical, 1.2 V and 25 C.
+netlist of the run 5 database with extracted parasitics, in the functional
+mode at typical, 1.2 V and 25 C.
 
 .. list-table::
    :header-rows: 1
@@ -505,20 +545,20 @@ typical, 1.2 V and 25 C.
      - value
      - source
    * - total
-     - 19.31 mW
-     - run 3
+     - 19.43 mW
+     - run 5
    * - internal, switching, leakage
-     - 15.41, 3.89, 0.013 mW
-     - run 3
+     - 15.49, 3.92, 0.013 mW
+     - run 5
    * - clock network, registers, logic, SRAMs
-     - 9.45, 7.60, 0.85, 1.41 mW
-     - run 3
+     - 9.56, 7.60, 0.86, 1.41 mW
+     - run 5
    * - workload length, energy
-     - 1,052 us, 20.3 uJ
-     - run 3
+     - 1,052 us, 20.4 uJ
+     - run 5
    * - row of four
-     - 77.2 mW
-     - 4 x run 3
+     - 77.7 mW
+     - 4 x run 5
 
 This is an average over the whole run, most of which is ring traffic. From
 the bench figures, the four pulses and their updates take about 9,000 core
@@ -529,28 +569,15 @@ activity comes from a simulation without cell delays.
 Open items
 ----------
 
-- Insertion delay minimum and maximum over every register and memory clock
-  pin from the extracted layout, at slow, typical and fast: to come from
-  ``make check-clock-tree``. Its slow figures above rest on placement
-  estimates.
-- Setup slack at slow is +0.029 ns at sign-off, against +0.385 ns in the
-  flow's own report, which repaired on its own parasitic estimate. A later
-  run replaces the timing figures here.
-- The constraints take both reset pins as held inactive in shift, with no
-  recovery or removal check against the shift clock.
+- Hold slack at fast is +0.038 ns in both modes (run 5), below the 0.05 ns
+  margin that the ECO round repairs to, because the round routes every
+  clock net again after its repair.
 - Capture cycles (``scan_mode`` 1, ``scan_en`` 0) and changes of
   ``scan_en`` and ``scan_mode`` are timed in no mode.
 - A short core reset under modelled metastability can leave one ACK in the
   first status byte three ring cycles after the pin falls, where the
   interface specification, section Resets, gives RESET.
-- The seam DRC notes eight ``metal1_pin_Offgrid`` markers about 9 um east
-  of the seam, near the west edge of the eastern copy, which one copy alone
-  has too and the whole-GDS DRC of run 3 does not report.
-- At run 3 no view is committed, so the ``rebuilt`` check had nothing to
-  compare, and no check of our own compares the abstract with the GDS.
-  ``make handoff`` gathers the LEF, the Liberty views, the GDS and the
-  netlist with their checksums, and not yet the SPEF, the SDC or the pin
-  order.
-- Power during a pulse train alone is not measured.
+- Power is given only as an average over the workload. Power during a
+  pulse train alone is not measured.
 - The four-instance row, the chip's clock tree and an LVS of the abutted
   pins are left to the chip level.
