@@ -62,6 +62,7 @@
   "bench": {
     "top": "dpd_tb",
     "files": [
+      "tb/dpd_tb_pkg.sv",
       "tb/dpd_tb.sv"
     ],
     "inc": [],

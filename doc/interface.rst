@@ -275,6 +275,71 @@ if its step was, and a sweep leaves the entries whose read was scheduled by
 ``FLAGS.UPDATE_ABORTED`` is set and ``UPDATE_COUNT`` does not count it. The
 new pulse starts on time.
 
+Memory banks
+------------
+
+A bank draws access power only in the cycles in which its enable is high,
+so each enable is raised only for an access whose word is used. The table
+names the cycle in which a bank's pin registers hold the access; the macro
+makes it at the next edge. Every access reads or writes, never both, so a
+write holds the read enable low. Bank ``n >> 9`` holds waveform or capture
+word ``n`` at address ``n mod 512``. A table word of sample ``n`` lies at
+``t*16 + (a >> 1)`` in the odd bank and at ``t*16 + ((a + 1) >> 1) mod 16``
+in the even bank, with ``t`` and ``a`` from the predistorter rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - bank and port
+     - enabled in cycle
+     - access
+   * - ``u_wave0``, ``u_wave1``
+     - ``s+2+n`` for each sample ``n < N``
+     - read of word ``n``
+   * -
+     - ``C+3+n`` for each replay sample ``n``
+     - read of word ``n``
+   * - ``u_cap0``, ``u_cap1``
+     - ``D+CAPTURE_DELAY+2+k`` for each feedback sample ``k``
+     - write of word ``k``
+   * -
+     - ``C+3+n`` for each replay sample ``n``
+     - read of word ``n``
+   * - ``u_lut_even``, ``u_lut_odd``, port A
+     - ``s+7+n`` for each sample ``n``, both banks
+     - read of the sample's table words
+   * -
+     - ``C+15+n`` for each replay sample ``n``; the even bank not when
+       ``a = 31``
+     - read of the sample's table words
+   * -
+     - ``W+j`` for each sweep read ``j``, both banks
+     - read of word ``j``
+   * - ``u_lut_even``, ``u_lut_odd``, port B
+     - ``C+18+n`` for each replay sample ``n``; the even bank not when
+       ``a = 31``
+     - write of the sample's table words
+   * -
+     - ``W+3+j`` for each sweep read ``j``, both banks
+     - write of word ``j``
+   * - every bank
+     - one cycle for each ring request to it
+     - the request's read or write
+
+No bank is enabled in any other cycle. An abort at decision edge ``A``
+leaves out every update access after cycle ``A`` except the write-backs of
+table reads made by then, which end in cycle ``A+3``. A core reset whose
+pin falls in cycle ``f`` clears every enable from cycle ``f+3``.
+
+A ring request is served in a cycle in which the datapath is idle and no
+start is decided, and its access follows in the next cycle. Requests reach
+the banks in the order in which they were answered ACK. A capture write or
+an address beyond a memory makes no access. A request whose access lies
+in cycles ``f`` to ``f+2`` of a core reset has not yet left its queue when
+the core logic is reset, so its access is made once more after release,
+with the same word, and a read is still answered once.
+
 Register ring
 -------------
 

@@ -24,11 +24,15 @@ name = "shift"
 sdc = ["constraints/dpd_shift.sdc"]
 
 # MACROS
+# The models are the kit's functional ones, wrapped to record the pins for the bench's check of every
+# bank access.
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/dpd_tb_pkg.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/dpd_sram_1p_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/dpd_tb_pkg.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "tb/dpd_sram_2p_model.sv"]
 
 # SCAN
 [[inserted]]
