@@ -578,14 +578,40 @@ reset just after that same edge from a register. So the pin registers never
 load a half-reset address or word with an enable set. The datapath stops,
 ``drv_valid`` is 0 from the third edge, settings return to
 their reset values, ``F`` and the counters are cleared, and every memory
-keeps its contents. The timing bus still passes. Frames for this instance
-are answered RESET from the first status byte that begins three or more
-``ring_clk`` cycles after the pin falls, until three ring cycles after the
-core logic is released. Requests answered ACK before that stay queued and
-are carried out once the core is out of reset, so no acknowledged request
-is lost or done twice. ``CONTROL.ENABLE`` resets to 0, so pulse starts are
-ignored until the host sets it again, and a frame in the first ring cycle
-after the RESET window is answered normally.
+keeps its contents. The timing bus still passes. ``CONTROL.ENABLE``
+resets to 0, so pulse starts are ignored until the host sets it again.
+
+Frames for this instance are answered RESET while the ring side sees the
+core reset, either from the pin through its own synchronizer or from a
+flag that the core side raises with the memory stop and holds until the
+ring side has seen it, so that even the shortest reset is answered. Each
+two-flop synchronizer passes a change at its second or third edge, and the
+table gives the window that follows, by the ring edge at which the status
+byte's cycle begins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - status byte begins
+     - answer
+   * - less than one ring cycle after the pin falls
+     - as without the reset
+   * - four or more ring cycles after the pin falls, and at most one ring
+       cycle and two core cycles after it rises
+     - RESET
+   * - three ring cycles and four core cycles or more after the pin rises,
+       and eight ring cycles or more after it fell
+     - as without the reset
+   * - at any other time
+     - either
+
+A reset shorter than three ring cycles less two core cycles has no part in
+which RESET is certain. The answer is final. A request answered RESET is
+not carried out. A request answered ACK takes effect exactly once, after
+the release when it reaches the core side once the core logic reset has
+acted, and a register write carried out before the reset acts is then
+cleared by it like any other setting.
 
 ``ring_rst_n`` alone. The ring logic is reset and leaves every frame as
 received. Both queues are emptied, so requests still queued are dropped

@@ -44,7 +44,10 @@ OPCODES = {
     "poll_start": 0x17,
     "poll_join": 0x18,
     "figures": 0x19,
+    "reset_around_frame": 0x1A,
 }
+# Ends of a core reset's RESET window at which reset_around_frame puts a status byte
+RESET_WINDOW_ENDS = {"before_one_ring": 0, "from_four_rings": 1, "to_rise_low": 2, "from_rise_high": 3}
 REFERENCES = {"now": 0, "CR": 1, "RR": 2, "s": 3, "D": 4, "C": 5, "E": 6, "W": 7, "END": 8}
 SCRIPT_WORDS = 1 << 16
 
@@ -300,6 +303,16 @@ class Script:
             raise ValueError("%s: core reset during an update needs an edge of the pulse" % self.name)
         self.model.reset_core(update_limit=None if fall is None else fall - 1)
         self.model.capture_known = [False] * len(self.model.capture_known)
+
+    def reset_around_frame(self, end, length, address, data, answer=0):
+        # A core reset while idle, placed so that the status byte of a tracked write lies at one end of the
+        # RESET window; answer 0 accepts either, and the bench keeps the write's outcome
+        self.emit("reset_around_frame", [RESET_WINDOW_ENDS[end], length, address, data, answer],
+                  text="reset_around_frame %s, %d cycles" % (end, length))
+        self.model.reset_core()
+        self.model.capture_known = [False] * len(self.model.capture_known)
+        if address_queue(address) == "memory":
+            self.memory_requests = None
 
     def after_core_reset(self, address, data, tbus):
         # Ring write in the first ring cycle after the pin rises, strobes in the first core cycles
@@ -581,8 +594,8 @@ def run_core_reset(folder, time_bins):
     script.write(WAVE_BASE + 300, pack(1234, -4321))
     script.note("reset pin falls at the replay table read of sample 150")
     script.core_reset("C", 15 + 150, 180)
-    script.note("the fourth tracked frame, a register write, has its status byte just after the core logic reset acts,")
-    script.note("so it is taken and waits for the release, or answered RESET")
+    script.note("the fourth tracked frame, a register write, has its status byte just after the core logic reset acts")
+    script.note("and less than one ring cycle after the pin falls, so it is taken and waits for the release")
     script.wait("C", -50)
     for index in range(6):
         if index == 3:
@@ -620,6 +633,14 @@ def run_core_reset(folder, time_bins):
     check_counters(script)
     script.check_droop(range(4))
     script.check_table(range(4))
+    script.note("both ends of the RESET window, each with a memory write that must be made once or not at all")
+    places = (("before_one_ring", 4, 1), ("from_four_rings", 60, 3), ("from_four_rings", 4, 0),
+              ("to_rise_low", 60, 3), ("from_rise_high", 60, 1), ("from_rise_high", 4, 1))
+    for index, (end, length, answer) in enumerate(places):
+        script.reset_around_frame(end, length, TABLE_BASE + 32 * 5 + 2 * index + 1,
+                                  pack(0x0A00 + index, -0x0A00 - index), answer)
+    script.read(REG_CONTROL)
+    script.check_table(range(time_bins))
     return script.finish(folder)
 
 
