@@ -396,7 +396,10 @@ so a broadcast reports every instance.
 Requests cross to ``core_clk`` through two queues of eight requests each: one
 for registers and one for memories. A register request is carried out as
 soon as it arrives (within 10 core cycles after three ring cycles). A
-memory request waits until the datapath is idle, in order with other memory
+register read returns the value that the register holds in the core cycle
+in which it is carried out, so a read of ``DROOP_I[t]`` carried out in
+cycle ``E+31+t`` gives the filter state before bin ``t``'s step and one in
+cycle ``E+32+t`` the state after it. A memory request waits until the datapath is idle, in order with other memory
 requests. A register request can overtake queued memory requests, so a host
 that changes ``PULSE_LEN`` after loading a waveform waits until
 ``STATUS.MEM_PENDING`` reads 0. Each queue answers BUSY when it is full.

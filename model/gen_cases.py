@@ -45,6 +45,8 @@ OPCODES = {
     "poll_join": 0x18,
     "figures": 0x19,
     "reset_around_frame": 0x1A,
+    "calibrate_reads": 0x1B,
+    "timed_read": 0x1C,
 }
 # Ends of a core reset's RESET window at which reset_around_frame puts a status byte
 RESET_WINDOW_ENDS = {"before_one_ring": 0, "from_four_rings": 1, "to_rise_low": 2, "from_rise_high": 3}
@@ -290,6 +292,45 @@ class Script:
         self.last = pulse
         self.pulses.append(pulse)
         return pulse
+
+    # TIMED REGISTER READS
+
+    def _idle_pulse(self, tbus, amplifier):
+        # A pulse started from idle, which the bench places; the model applies its update at once
+        if self.memory_dirty:
+            self.idle()
+        pulse = self.model.strobe(tbus)
+        if pulse is None:
+            raise ValueError("%s: strobe does not start a pulse" % self.name)
+        feedback = amplifier.feedback(pulse.drive)
+        self.model.capture_feedback(pulse, feedback, [True] * len(feedback))
+        self.model.resolve()
+        kind = (2 if pulse.droop else 1) if pulse.update else 0
+        self.last = pulse
+        self.pulses.append(pulse)
+        return [pulse.pulse_len, pulse.capture_delay, pulse.bin_shift, kind], list(zip(pulse.drive, feedback))
+
+    def calibrate_reads(self, steps, low, tbus, amplifier):
+        # steps pulses without an update, each placed by the bench to find the register read delay
+        for _ in range(steps):
+            arguments, rows = self._idle_pulse(tbus, amplifier)
+        self.emit("calibrate_reads", [steps, low, tbus] + arguments, rows,
+                  "calibrate_reads, %d pulses of %d samples, drive and feedback below" % (steps, arguments[0]))
+
+    def timed_droop_read(self, t, after, tbus, amplifier):
+        # A pulse placed by the bench so that a read of bin t's filter state is carried out in the cycle
+        # before its filter step (E+31+t) or in the cycle of it (E+32+t), of whichever part the step changes
+        registers = (REG_DROOP + 2 * t, REG_DROOP + 2 * t + 1)
+        before = [self.model.read(address) for address in registers]
+        arguments, rows = self._idle_pulse(tbus, amplifier)
+        moved = [address for index, address in enumerate(registers) if self.model.read(address) != before[index]]
+        if not moved:
+            raise ValueError("%s: the filter step of bin %d changes nothing" % (self.name, t))
+        address = moved[0]
+        value = self.model.read(address) if after else before[registers.index(address)]
+        offset = 32 + t if after else 31 + t
+        self.emit("timed_read", [REFERENCES["E"], offset, address, value, tbus] + arguments, rows,
+                  "timed_read of %04x in cycle E %+d, pulse of %d samples below" % (address, offset, arguments[0]))
 
     # RESETS
 
@@ -547,6 +588,20 @@ def run_abort(folder, time_bins):
     script.check_droop(range(4))
     script.check_table(range(4))
     check_counters(script)
+    script.note("register reads carried out in a chosen cycle: STATUS.PLAY gives the crossing delay, then each")
+    script.note("bin's filter state is read in the cycle before its step and in the cycle of the step")
+    load_table(script, range(time_bins))
+    configure(script, ALL_ON, 40, 0, 2, lms_shift=12, droop_shift=1)
+    script.idle()
+    script.calibrate_reads(5, 40, plain, amplifier)
+    amplifiers = (Amplifier(gain=(0x3000, 0x0500), noise=12, seed=31, bin_shift=2, time_bins=time_bins),
+                  Amplifier(gain=(0x4800, -0x0400), noise=12, seed=32, bin_shift=2, time_bins=time_bins))
+    for t in range(time_bins):
+        for after in (False, True):
+            script.timed_droop_read(t, after, adapt, amplifiers[after])
+    script.idle()
+    script.check_droop(range(time_bins))
+    script.check_table(range(time_bins))
     return script.finish(folder)
 
 
