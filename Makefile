@@ -25,7 +25,7 @@ STAMP = python3 scripts/stage_stamp.py
 staged = $(STAMP) check $@ $^ || { $(1) && $(STAMP) write $@ $^; }
 
 .PHONY: test own-checks check-four-state check-clock-tree views check-liberty check-abutment check-abutment-drc scan-sim spef handoff flow-env synth floorplan pdn place cts grt route final gds eco signoff ci-flow check-floorplan \
-  check-floorplan-rejects early pin-order clean
+  check-floorplan-rejects early pin-order formal clean
 
 # SYNTHESIS
 # The RTL's assertions must not reach the netlist, where Yosys would keep them as check cells.
@@ -205,6 +205,25 @@ flow-env:
 	$(CMD)
 
 own-checks: check-floorplan check-four-state check-clock-tree check-liberty check-abutment check-abutment-drc scan-sim
+
+# FORMAL PROOFS
+# Mutants that change no port, memory pin or register in simulation are proved equal to the RTL here,
+# outside CI. Each proof has a second task that must fail, which shows that the mutant does differ inside.
+FORMAL = build/formal
+FORMAL_PROOFS = reset_sync:functional reset_sync:scan droop_count:equal droop_count:differs flush_clear:equal \
+  flush_clear:differs flush_readers:ring flush_readers:regfile flush_readers:access flush_readers:loose_ring \
+  flush_readers:loose_access
+
+formal:
+	mkdir -p $(FORMAL)
+	python3 formal/mutate.py --out $(FORMAL)/src 2>&1 | tee $(FORMAL)/mutate.log
+	for proof in $(FORMAL_PROOFS); do \
+	  name=$${proof%%:*}; task=$${proof##*:}; \
+	  status=0; sby -f -d $(FORMAL)/$${name}_$$task formal/$$name.sby $$task > $(FORMAL)/$${name}_$$task.log 2>&1 \
+	    || status=$$?; \
+	  grep -E 'summary|DONE' $(FORMAL)/$${name}_$$task.log || true; \
+	  if [ $$status -ne 0 ]; then echo "FAIL $$name $$task"; exit 1; fi; \
+	done
 
 # TEST
 # What CI runs: the model's tests, the bench with coverage and mutants, and the flow through placement.

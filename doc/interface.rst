@@ -327,7 +327,8 @@ in the even bank, with ``t`` and ``a`` from the predistorter rules.
      - one cycle for each ring request to it
      - the request's read or write
 
-No bank is enabled in any other cycle. An abort at decision edge ``A``
+No bank is enabled in any other cycle, and none while ``scan_mode`` is 1.
+An abort at decision edge ``A``
 leaves out every update access after cycle ``A`` except the write-backs of
 table reads made by then, which end in cycle ``A+3``. A core reset whose
 pin falls in cycle ``f`` clears every enable from cycle ``f+3``.

@@ -1,0 +1,48 @@
+import argparse
+import sys
+from pathlib import Path
+
+# Each mutant the bench cannot reach: its RTL file, the one text that the mutation changes, and the
+# module copies that must be renamed so that the mutant sits beside the original in one proof.
+MUTANTS = {
+    "reset_sync": {
+        "files": {"dpd_reset_sync.sv": ("assign mem_stop = ~pin_synced & ~scan_mode;",
+                                        "assign mem_stop = ~pin_synced;")},
+    },
+    "droop_count": {
+        "files": {"dpd_droop.sv": ("    end else if (update_abort) begin\n      state <= IDLE;\n",
+                                   "    end else if (update_abort) begin\n      state <= IDLE;\n      count[2] <= ~count[2];\n")},
+    },
+    "flush_clear": {
+        "files": {"dpd_queue_flush.sv": ("assign ring_clear = request & acknowledge_ring;",
+                                         "assign ring_clear = request;"),
+                  "dpd_ring_bridge.sv": ("  dpd_queue_flush u_flush (", "  dpd_queue_flush_mutant u_flush (")},
+    },
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the mutated copies of RTL modules for the formal proofs.")
+    parser.add_argument("--rtl", default="rtl")
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+    out = Path(arguments.out)
+    out.mkdir(parents=True, exist_ok=True)
+    for name, mutant in MUTANTS.items():
+        for file_name, (old, new) in mutant["files"].items():
+            text = (Path(arguments.rtl) / file_name).read_text()
+            if text.count(old) != 1:
+                print("FAIL %s: the text to mutate occurs %d times in %s" % (name, text.count(old), file_name))
+                return 1
+            module = file_name[:-3]
+            if text.count("module %s" % module) != 1:
+                print("FAIL %s: module %s not found once in %s" % (name, module, file_name))
+                return 1
+            text = text.replace(old, new).replace("module %s" % module, "module %s_mutant" % module)
+            (out / (module + "_mutant.sv")).write_text(text)
+            print("%s: %s_mutant.sv written" % (name, module))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
