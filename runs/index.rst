@@ -118,10 +118,22 @@ beside this file.
      - 0
      - 0 (router)
      - 913,960
+   * - function checks, sharpened bench
+     - ``5f70290``
+     - lock, design, bench, coverage, mutants: pass; mutants 28 of 30 and
+       19 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The flow's own figures (first route, rebuild) come from its estimate of the
 extracted parasitics; the sign-off figures from the command's own
 extraction. The layout picture ``layout.png`` is from the rebuild of
 ``77b908c``. Records: ``synth_time_bins.rst``, ``signoff_run1.rst``,
 ``signoff_run2.rst``, ``signoff_run3.rst``, and ``own_checks.rst`` for the
-project's own checks on the signed-off database, ``eco_trial.rst``.
+project's own checks on the signed-off database, ``eco_trial.rst``,
+``mutant_survivors.rst`` for the mutants that survived run 3, the RTL
+assertions before reset and the core reset's RESET window.

@@ -41,9 +41,7 @@ Closed: specification (`doc/`), bit-exact model and bench, full RTL, constraints
 Open, and known weaknesses:
 - Setup slack at the slow corner is +0.029 ns at sign-off, against +0.385 ns in the flow's own report: the flow repairs on nominal parasitics and the command scales the capacitance by 1.12 at the slow corner. A later change to the layout has little margin.
 - The scripted ECO stage (`make eco`) was tried twice on the signed-off database (`runs/eco_trial.rst`): the first round left 173 clock nets open; with every clock net routed again, the second passed the command's parasitics, slack and clock checks, at +0.033 ns setup and +0.042 ns hold. It had no violation to mend, and its result was not adopted. Its repair still works on global-route estimates.
-- Six mutants survive the bench (10, 19, 23, 29, 93 and 97 of the last draw); each is argued equivalent in `runs/signoff_run2.rst`, by reasoning only, not by a test or a proof.
-- The RTL latency assertion can fire before reset acts under a random initial state.
-- A short core reset under modelled metastability can leave one ACK in the first status byte three ring cycles after the pin falls.
+- Mutants 23, 29 and 93 of the draw still survive the bench, which cannot reach them; `make formal` proves each equal to the RTL outside CI (`runs/mutant_survivors.rst`). Mutants 10, 19 and 97 now fail a bench run, the RTL assertions are judged only after reset, and the interface specification gives the core reset's real RESET window, whose ends the core-reset run tests.
 - The seam DRC notes eight `metal1_pin_Offgrid` markers near the west edge that one copy alone has too; the sign-off DRC run, which judges the whole GDS, has none.
 - The four-state simulation leaves out `scan_out`: the chains end on data registers, which are unknown until loaded.
 
@@ -59,5 +57,6 @@ The installed `signoff` command is the project's sign-off; only SIGNOFF PASS cou
 - Hand-off views (LEF, Liberty at slow, typical and fast, GDS, netlist): `make handoff`
 - Own checks: `make own-checks` (floorplan, four-state simulation, clock tree, Liberty against flat timing, abutment timing and seam DRC, scan shift)
 - Model cases: `python3 model/gen_cases.py`
+- Formal proofs of the mutants that the bench cannot reach: `make formal`
 
 Flow stages redo only when their inputs' content changes (a stamp beside each database). Threads are pinned by `THREADS` (default 8), so a rebuild repeats exactly.
