@@ -275,6 +275,72 @@ if its step was, and a sweep leaves the entries whose read was scheduled by
 ``FLAGS.UPDATE_ABORTED`` is set and ``UPDATE_COUNT`` does not count it. The
 new pulse starts on time.
 
+Memory banks
+------------
+
+A bank draws access power only in the cycles in which its enable is high,
+so each enable is raised only for an access whose word is used. The table
+names the cycle in which a bank's pin registers hold the access; the macro
+makes it at the next edge. Every access reads or writes, never both, so a
+write holds the read enable low. Bank ``n >> 9`` holds waveform or capture
+word ``n`` at address ``n mod 512``. A table word of sample ``n`` lies at
+``t*16 + (a >> 1)`` in the odd bank and at ``t*16 + ((a + 1) >> 1) mod 16``
+in the even bank, with ``t`` and ``a`` from the predistorter rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - bank and port
+     - enabled in cycle
+     - access
+   * - ``u_wave0``, ``u_wave1``
+     - ``s+2+n`` for each sample ``n < N``
+     - read of word ``n``
+   * -
+     - ``C+3+n`` for each replay sample ``n``
+     - read of word ``n``
+   * - ``u_cap0``, ``u_cap1``
+     - ``D+CAPTURE_DELAY+2+k`` for each feedback sample ``k``
+     - write of word ``k``
+   * -
+     - ``C+3+n`` for each replay sample ``n``
+     - read of word ``n``
+   * - ``u_lut_even``, ``u_lut_odd``, port A
+     - ``s+7+n`` for each sample ``n``, both banks
+     - read of the sample's table words
+   * -
+     - ``C+15+n`` for each replay sample ``n``; the even bank not when
+       ``a = 31``
+     - read of the sample's table words
+   * -
+     - ``W+j`` for each sweep read ``j``, both banks
+     - read of word ``j``
+   * - ``u_lut_even``, ``u_lut_odd``, port B
+     - ``C+18+n`` for each replay sample ``n``; the even bank not when
+       ``a = 31``
+     - write of the sample's table words
+   * -
+     - ``W+3+j`` for each sweep read ``j``, both banks
+     - write of word ``j``
+   * - every bank
+     - one cycle for each ring request to it
+     - the request's read or write
+
+No bank is enabled in any other cycle, and none while ``scan_mode`` is 1.
+An abort at decision edge ``A``
+leaves out every update access after cycle ``A`` except the write-backs of
+table reads made by then, which end in cycle ``A+3``. A core reset whose
+pin falls in cycle ``f`` clears every enable from cycle ``f+3``.
+
+A ring request is served in a cycle in which the datapath is idle and no
+start is decided, and its access follows in the next cycle. Requests reach
+the banks in the order in which they were answered ACK. A capture write or
+an address beyond a memory makes no access. A request whose access lies
+in cycles ``f`` to ``f+2`` of a core reset has not yet left its queue when
+the core logic is reset, so its access is made once more after release,
+with the same word, and a read is still answered once.
+
 Register ring
 -------------
 
@@ -331,7 +397,10 @@ so a broadcast reports every instance.
 Requests cross to ``core_clk`` through two queues of eight requests each: one
 for registers and one for memories. A register request is carried out as
 soon as it arrives (within 10 core cycles after three ring cycles). A
-memory request waits until the datapath is idle, in order with other memory
+register read returns the value that the register holds in the core cycle
+in which it is carried out, so a read of ``DROOP_I[t]`` carried out in
+cycle ``E+31+t`` gives the filter state before bin ``t``'s step and one in
+cycle ``E+32+t`` the state after it. A memory request waits until the datapath is idle, in order with other memory
 requests. A register request can overtake queued memory requests, so a host
 that changes ``PULSE_LEN`` after loading a waveform waits until
 ``STATUS.MEM_PENDING`` reads 0. Each queue answers BUSY when it is full.
@@ -513,14 +582,40 @@ reset just after that same edge from a register. So the pin registers never
 load a half-reset address or word with an enable set. The datapath stops,
 ``drv_valid`` is 0 from the third edge, settings return to
 their reset values, ``F`` and the counters are cleared, and every memory
-keeps its contents. The timing bus still passes. Frames for this instance
-are answered RESET from the first status byte that begins three or more
-``ring_clk`` cycles after the pin falls, until three ring cycles after the
-core logic is released. Requests answered ACK before that stay queued and
-are carried out once the core is out of reset, so no acknowledged request
-is lost or done twice. ``CONTROL.ENABLE`` resets to 0, so pulse starts are
-ignored until the host sets it again, and a frame in the first ring cycle
-after the RESET window is answered normally.
+keeps its contents. The timing bus still passes. ``CONTROL.ENABLE``
+resets to 0, so pulse starts are ignored until the host sets it again.
+
+Frames for this instance are answered RESET while the ring side sees the
+core reset, either from the pin through its own synchronizer or from a
+flag that the core side raises with the memory stop and holds until the
+ring side has seen it, so that even the shortest reset is answered. Each
+two-flop synchronizer passes a change at its second or third edge, and the
+table gives the window that follows, by the ring edge at which the status
+byte's cycle begins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - status byte begins
+     - answer
+   * - less than one ring cycle after the pin falls
+     - as without the reset
+   * - four or more ring cycles after the pin falls, and at most one ring
+       cycle and two core cycles after it rises
+     - RESET
+   * - three ring cycles and four core cycles or more after the pin rises,
+       and eight ring cycles or more after it fell
+     - as without the reset
+   * - at any other time
+     - either
+
+A reset shorter than three ring cycles less two core cycles has no part in
+which RESET is certain. The answer is final. A request answered RESET is
+not carried out. A request answered ACK takes effect exactly once, after
+the release when it reaches the core side once the core logic reset has
+acted, and a register write carried out before the reset acts is then
+cleared by it like any other setting.
 
 ``ring_rst_n`` alone. The ring logic is reset and leaves every frame as
 received. Both queues are emptied, so requests still queued are dropped

@@ -154,7 +154,6 @@ beside this file.
      - 0
      - 0 (router)
      - 915,847
-
    * - ECO round 3, SRAM outputs above 57.6 fF buffered
      - ``e294cc0``
      - ECO and route; electrical, parasitics, slack and clocks pass
@@ -173,6 +172,16 @@ beside this file.
      -
      - 0 (kit deck)
      - 916,689
+   * - function checks, sharpened bench
+     - ``5f70290``
+     - lock, design, bench, coverage, mutants: pass; mutants 28 of 30 and
+       19 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The flow's own figures (first route, rebuild) come from its estimate of the
 extracted parasitics; the sign-off figures from the command's own
@@ -184,5 +193,6 @@ project's own checks on the signed-off database, ``eco_trial.rst``,
 ``seam_markers.rst`` for the seam DRC's notes, ``flow_timing.rst`` for the
 flow's timing against the command's, ``eco_signoff_spef.rst`` for the ECO
 rounds on the command's parasitics, ``exceptions.rst`` for what the timing
-exceptions cover, and ``release.rst`` for sign-off run 5 and the release
-run.
+exceptions cover, ``release.rst`` for sign-off run 5 and the release
+run, and ``mutant_survivors.rst`` for the mutants that survived run 3, the
+RTL assertions before reset and the core reset's RESET window.

@@ -49,7 +49,7 @@ Closed:
 
 Open, and known weaknesses:
 - Hold at fast is +0.038 ns, below the ECO round's 0.05 ns margin, because routing the clock nets again moves their arrivals.
-- BENCH_OPEN
+- Mutants 23, 29 and 93 of the draw survive the bench, which cannot reach them; `make formal` proves each equal to the RTL outside CI, one of them (29) with a last joining step by reasoning, and 23 only in functional mode (`runs/mutant_survivors.rst`). Mutants 10, 19 and 97 now fail a bench run; 19 is caught only because the simulation has no delays.
 - Capture cycles (`scan_mode` 1, `scan_en` 0) and changes of `scan_en` and `scan_mode` are timed in no mode.
 - The four-state simulation leaves out `scan_out`: the chains end on data registers, which are unknown until loaded.
 - Power is an average over the workload, most of which is ring traffic; power during a pulse train alone is not measured.
@@ -69,5 +69,6 @@ The installed `signoff` command is the project's sign-off; only SIGNOFF PASS cou
 - Own checks: `make own-checks` (floorplan, four-state simulation, clock tree, Liberty against flat timing, abutment timing on the committed views, seam DRC, scan shift, abstract against GDS and database)
 - Model cases: `python3 model/gen_cases.py`
 - Notes for chip integration (row, clocks, resets, scan, power, views): `doc/integration.rst`
+- Formal proofs of the mutants that the bench cannot reach: `make formal`
 
 Flow stages redo only when their inputs' content changes (a stamp beside each database). Threads are pinned by `THREADS` (default 8), so a rebuild repeats exactly.
