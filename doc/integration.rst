@@ -15,8 +15,10 @@ budgets are derived in the specification.
 Figures here come from sign-off run 5 (commit ``e6905f1``), the whole run
 of the sign-off command on that database, unless a table names another
 source. Its only failing check was ``record``, since the committed record
-still held the figures of an earlier run. The sources are named as
-follows:
+still held the figures of an earlier run. The release run then rebuilt the
+same database from a clean checkout of ``e6905f1`` (equal SHA-256), gave
+the same figures in ``make signoff`` and in its own checks, and wrote them
+to the record (README, release 1.0). The sources are named as follows:
 
 - run 5: the sign-off command's report and outputs of that run;
 - run 5 database: a query of the database and GDS that run 5 judged;
@@ -574,9 +576,9 @@ Open items
   clock net again after its repair.
 - Capture cycles (``scan_mode`` 1, ``scan_en`` 0) and changes of
   ``scan_en`` and ``scan_mode`` are timed in no mode.
-- A short core reset under modelled metastability can leave one ACK in the
-  first status byte three ring cycles after the pin falls, where the
-  interface specification, section Resets, gives RESET.
+- A core reset shorter than the window that the interface specification
+  gives (section Resets) may or may not be answered RESET, so the ring host
+  should hold ``core_rst_n`` low for at least that long.
 - Power is given only as an average over the workload. Power during a
   pulse train alone is not measured.
 - The four-instance row, the chip's clock tree and an LVS of the abutted

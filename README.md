@@ -26,7 +26,7 @@ The RTL is frozen as of commit `469786c`, and the outline with it: die 1,946.88 
 | drive latency | <= 15, fixed | 14, spread 0 | bench workload |
 | utilization | 53% at the floorplan | 53.00% start, 57.7% final | `make check-floorplan`, release run |
 | coverage lines / branches | >= 90% | 99.7% / 99.2% | release run |
-| mutants all / control | >= 85% / 70% | MUTANT_FIGURES | release run |
+| mutants all / control | >= 85% / 70% | 28 of 30 / 19 of 20 | release run |
 | Liberty views against flat extracted timing | within 50 ps | 1.0 ps worst (slow, typical, fast) | own checks |
 | two abutted instances, tbus and ring | slack >= 0 | setup +4.913 ns (slow), hold +0.785 ns (fast) | own checks, on the committed views |
 | seam DRC of two abutted GDS copies | no new marker | none | own checks |
@@ -34,7 +34,7 @@ The RTL is frozen as of commit `469786c`, and the outline with it: die 1,946.88 
 | four-state simulation after reset | no unknown control output | none | own checks |
 | abstract against GDS and database | equal | equal | own checks (`make check-lef`) |
 
-Figures come from the release run at commit `e6905f1` (`make signoff` and the own checks it runs, then `--release`), which gave the same database and figures as sign-off run 5 on the working build. The bench figures come from the frozen RTL (`469786c`) with the bench of that commit.
+Figures come from the release run at commit `e6905f1` (`make signoff` and the own checks it runs, then `--release`), which gave the same database and figures as sign-off run 5 on the working build. The bench figures come from the frozen RTL (`469786c`); the bench of `ee72fdf` gave the same figures and the mutant scores above.
 
 ## Closed and open
 
