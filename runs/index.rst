@@ -182,6 +182,24 @@ beside this file.
      - 
      - 
      - 
+   * - release: ``make signoff`` from a clean checkout
+     - ``e6905f1``
+     - GDS, ECO, whole sign-off (SIGNOFF PASS) and own checks, 85 minutes
+     - +0.502
+     - 0
+     - +0.038
+     - 0
+     - 0 (kit deck)
+     - 916,689
+   * - release: ``signoff run --release``
+     - ``aaf42bb``, same checkout and database
+     - SIGNOFF PASS, 13 minutes
+     - +0.502
+     - 0
+     - +0.038
+     -
+     - 0 (kit deck)
+     - 916,689
 
 The flow's own figures (first route, rebuild) come from its estimate of the
 extracted parasitics; the sign-off figures from the command's own

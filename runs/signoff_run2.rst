@@ -1,5 +1,5 @@
 Second whole sign-off run, on the rebuild with the frozen outline
-================================================================
+=================================================================
 
 The flow was rebuilt from an empty build folder at commit ``77b908c`` (the
 clock-tree change below), in 31 minutes on 8 threads. Of the stages' inputs,

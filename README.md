@@ -4,7 +4,7 @@
 
 ![layout](runs/layout.png)
 
-**Release 1.0** is the database `7_eco` that the flow and the ECO round of commit `e294cc0` build. From a clean checkout of commit `e6905f1`, `make signoff` rebuilt it from an empty build folder, ran the whole sign-off (SIGNOFF PASS) and every own check (pass), and `signoff run signoff/dpd.toml --release` then ended RELEASE_VERDICT (record in `runs/release.rst`). No item is pending, so the repository has no `signoff/pending` list.
+**Release 1.0 is signed off.** It is the database `7_eco` that the flow and the ECO round of commit `e294cc0` build. From a clean checkout of commit `e6905f1`, `make signoff` rebuilt it from an empty build folder in 85 minutes, the whole sign-off ended SIGNOFF PASS and every own check passed. The same checkout, brought to commit `aaf42bb` (the bench merge, views rewritten from the same database), then gave SIGNOFF PASS in `signoff run signoff/dpd.toml --release` (record in `runs/release.rst`). No item is pending, so the repository has no `signoff/pending` list.
 
 The RTL is frozen as of commit `469786c`, and the outline with it: die 1,946.88 x 1,297.92 um = **2,526,894 um2**, from 53% starting utilization on the frozen netlist at 1.5:1 (derivation in the specification, section Floorplan, RTL freeze and frozen outline). The sign-off configuration holds it as a goal.
 
@@ -34,7 +34,7 @@ The RTL is frozen as of commit `469786c`, and the outline with it: die 1,946.88 
 | four-state simulation after reset | no unknown control output | none | own checks |
 | abstract against GDS and database | equal | equal | own checks (`make check-lef`) |
 
-Figures come from the release run at commit `e6905f1` (`make signoff` and the own checks it runs, then `--release`), which gave the same database and figures as sign-off run 5 on the working build. The bench figures come from the frozen RTL (`469786c`); the bench of `ee72fdf` gave the same figures and the mutant scores above.
+Figures come from the release run: `make signoff` and the own checks it runs at commit `e6905f1`, then `--release` at `aaf42bb`. They equal those of sign-off run 5 on the working build, on the same database. The bench figures come from the frozen RTL (`469786c`); the bench of `ee72fdf` gave the same figures and the mutant scores above.
 
 ## Closed and open
 
