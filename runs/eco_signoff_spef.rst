@@ -115,12 +115,13 @@ run 3:
    * - SRAM outputs over 64 fF at slow
      - 2 (68.50 and 64.83 fF)
      - 0
-   * - cell area
+   * - cell area, the flow's count
      - 915,653 um2
-     - 916,689 um2 (the command's count)
+     - 915,862 um2
 
 The round is adopted: ``make signoff`` builds and signs off ``7_eco``, and
-the hand-off views come from it. It cost 17 ps of setup, since the clock
-nets are routed again, and mended the two hold misses and the two SRAM
-loads. The setup margin of 0.1 ns that it repairs to was already held
+the hand-off views come from it. It lost 17 ps of setup, where the clock
+nets are routed again and the two read-data buffers sit on the wave bank's
+read path; which of the two cost it was not traced. It mended the two hold
+misses and the two SRAM loads. The setup margin of 0.1 ns that it repairs to was already held
 everywhere in the functional mode.
