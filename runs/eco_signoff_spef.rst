@@ -120,8 +120,9 @@ run 3:
      - 915,862 um2
 
 The round is adopted: ``make signoff`` builds and signs off ``7_eco``, and
-the hand-off views come from it. It lost 17 ps of setup, where the clock
-nets are routed again and the two read-data buffers sit on the wave bank's
-read path; which of the two cost it was not traced. It mended the two hold
-misses and the two SRAM loads. The setup margin of 0.1 ns that it repairs to was already held
+the hand-off views come from it. It lost 17 ps of setup on the same worst
+path (``u_core.u_droop.filter_old_q[2]`` into bin 3's filter), whose cells
+the round did not touch; the clock nets, which it routes again, are the
+likely cause, which was not traced further. It mended the two hold misses
+and the two SRAM loads. The setup margin of 0.1 ns that it repairs to was already held
 everywhere in the functional mode.
