@@ -121,8 +121,8 @@ run 3:
 
 The round is adopted: ``make signoff`` builds and signs off ``7_eco``, and
 the hand-off views come from it. It lost 17 ps of setup on the same worst
-path (``u_core.u_droop.filter_old_q[2]`` into bin 3's filter), whose cells
-the round did not touch; the clock nets, which it routes again, are the
-likely cause, which was not traced further. It mended the two hold misses
+path (``u_core.u_droop.filter_old_q[2]`` into bin 3's filter). Where the
+17 ps went was not traced; the clock nets, which the round routes again,
+are one candidate. It mended the two hold misses
 and the two SRAM loads. The setup margin of 0.1 ns that it repairs to was already held
 everywhere in the functional mode.
