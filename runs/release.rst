@@ -72,8 +72,10 @@ views name in their first line. The same checkout was brought to
     SIGNOFF PASS dpd: 31 passed; not applicable: lock, frozen, levels
 
 It took 13 minutes. A release leaves out the kit's extra DRC rules for a
-design of over 10,000 cells and the density check (the command's notes),
-which the whole run of ``make signoff`` above ran and passed. Its mutant
+design of over 10,000 cells (the command's note), which the whole run of
+``make signoff`` above ran and passed. Neither run checked metal density
+(``note: density was not checked`` in both), and no density run was made
+for this release. Its mutant
 scores, with the bench of ``ee72fdf``, are 28 of 30 and 19 of 20; the
 three survivors are proved equal outside the command (record
 ``mutant_survivors.rst``).

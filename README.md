@@ -54,6 +54,7 @@ Open, and known weaknesses:
 - The four-state simulation leaves out `scan_out`: the chains end on data registers, which are unknown until loaded.
 - Power is an average over the workload, most of which is ring traffic; power during a pulse train alone is not measured.
 - The row of four, the chip's clock tree and an LVS of the abutted pins are left to the chip level (`doc/integration.rst`).
+- Metal density is not checked: the sign-off runs note that density was not checked, and no density run was made for this release.
 
 ## Tools
 
