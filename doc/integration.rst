@@ -581,5 +581,10 @@ Open items
   should hold ``core_rst_n`` low for at least that long.
 - Power is given only as an average over the workload. Power during a
   pulse train alone is not measured.
+- The block carries fill on TopMetal1 only. With the kit's density rules,
+  Activ is at 34.2% and Metal1 to Metal5 at 13.8% to 27.1% of the block,
+  under the 35% minimum (release record in ``runs/``). Until the block gets
+  its own fill, the chip's fill must cover Activ and Metal1 to Metal5 over
+  the outline.
 - The four-instance row, the chip's clock tree and an LVS of the abutted
   pins are left to the chip level.

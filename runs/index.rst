@@ -200,6 +200,15 @@ beside this file.
      -
      - 0 (kit deck)
      - 916,689
+   * - density rules added, on the release database
+     - ``a1a6187``, scratch configuration
+     - drc only: density fails (Activ and Metal1 to Metal5 under 35%)
+     - 
+     - 
+     - 
+     - 
+     - 11 density rules
+     - 916,689
 
 The flow's own figures (first route, rebuild) come from its estimate of the
 extracted parasitics; the sign-off figures from the command's own

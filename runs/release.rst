@@ -74,8 +74,53 @@ views name in their first line. The same checkout was brought to
 It took 13 minutes. A release leaves out the kit's extra DRC rules for a
 design of over 10,000 cells (the command's note), which the whole run of
 ``make signoff`` above ran and passed. Neither run checked metal density
-(``note: density was not checked`` in both), and no density run was made
-for this release. Its mutant
+(``note: density was not checked`` in both).
+
+A density run followed on the same database, with the project's
+configuration and ``[decks] density = true`` added in a scratch file
+(``signoff run build/density.toml --only drc -j 8``, 25 minutes). It failed:
+
+::
+
+    FAIL  drc          3 of 14 items passed
+          fail rule/AFil.g: Min. global Activ density [%]: 35.00
+          fail rule/M1.j: Min. global Metal1 density [%]: 35.00
+          fail rule/M2.j ... M5.j, M2Fil.h ... M5Fil.h (12 windows of 800 x 800 um each)
+
+.. list-table:: Global density of the block, the kit's density deck
+   :header-rows: 1
+
+   * - layer
+     - density
+     - kit's range
+   * - Activ
+     - 34.19%
+     - 35 to 55%
+   * - Metal1
+     - 27.13%
+     - 35 to 60%
+   * - Metal2
+     - 14.00%
+     - 35 to 60%
+   * - Metal3
+     - 17.71%
+     - 35 to 60%
+   * - Metal4
+     - 13.83%
+     - 35 to 60%
+   * - Metal5
+     - 15.97%
+     - 35 to 60%
+   * - TopMetal1
+     - 56.92%
+     - 25 to 70%
+
+The block carries fill only on TopMetal1, so Activ and Metal1 to Metal5 are
+under the kit's minimum, and TopMetal2, which belongs to the chip, is
+empty. The configured sign-off does not run density, so the release
+verdict stands, but the macro as handed off needs Activ and Metal1 to
+Metal5 fill, either in the block or at the chip level over its outline.
+This is open. Its mutant
 scores, with the bench of ``ee72fdf``, are 28 of 30 and 19 of 20; the
 three survivors are proved equal outside the command (record
 ``mutant_survivors.rst``).

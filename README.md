@@ -54,7 +54,7 @@ Open, and known weaknesses:
 - The four-state simulation leaves out `scan_out`: the chains end on data registers, which are unknown until loaded.
 - Power is an average over the workload, most of which is ring traffic; power during a pulse train alone is not measured.
 - The row of four, the chip's clock tree and an LVS of the abutted pins are left to the chip level (`doc/integration.rst`).
-- Metal density is not checked: the sign-off runs note that density was not checked, and no density run was made for this release.
+- Metal density: the configured sign-off does not run the kit's density rules. A separate run with them (`runs/release.rst`) fails: the block has fill on TopMetal1 only, and Activ (34.2%) and Metal1 to Metal5 (13.8% to 27.1%) are under the kit's 35% minimum. The macro needs Activ and Metal1 to Metal5 fill, in the block or at the chip level over its outline.
 
 ## Tools
 
