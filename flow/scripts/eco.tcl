@@ -117,6 +117,84 @@ while {[check_antennas -report_file $build/reports/7_eco_antennas.txt] > 0 && $r
   incr rounds
 }
 
+# HOLD ON THE FINAL CLOCK WIRES
+# Routing the clock nets again moves their arrivals by a few picoseconds: in the release 1.0 round the
+# fast corner's hold fell from the 0.05 ns that the repair set to 0.038 ns at sign-off. Hold is repaired
+# once more on the extraction of the routed round, with the clock wires final. Its buffers go on data
+# nets, and only the nets whose pins they add or move are routed again; a clock net among them stops
+# the round.
+set routed_spef $build/7_eco_routed.spef
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+write_spef $routed_spef
+set channel [open $routed_spef]
+set routed_text [read $channel]
+close $channel
+global_route -start_incremental
+estimate_parasitics -global_routing
+dict for {corner scale} $::capacitance_scale {
+  if {[regsub {\*C_UNIT 1 PF} $routed_text "*C_UNIT $scale PF" scaled] != 1} {
+    utl::error FLW 6 "$routed_spef has no capacitance unit of 1 PF"
+  }
+  set channel [open [file rootname $routed_spef]_$corner.spef w]
+  puts -nonewline $channel $scaled
+  close $channel
+  read_spef -corner $corner [file rootname $routed_spef]_$corner.spef
+}
+unset routed_text
+write_stage_report 7_eco_routed
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -hold -hold_margin 0.05
+set moving {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && \
+      [dict get $before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend moving $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+set rerouted {}
+foreach inst $moving {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      if {[$net getSigType] eq "CLOCK"} {
+        utl::error FLW 7 "the second hold repair changed clock net [$net getName]"
+      }
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $rerouted] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "second hold repair: [llength $moving] new or resized cells, [dict size $rerouted] nets routed again"
+global_route -end_incremental -congestion_report_file $build/reports/7_eco_hold_congestion.rpt
+if {[dict size $rerouted] > 0} {
+  detailed_route \
+    -output_drc $build/reports/7_eco_hold_drc.rpt \
+    -verbose 1
+  set rounds 0
+  while {[check_antennas -report_file $build/reports/7_eco_hold_antennas.txt] > 0 && $rounds < 3} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    detailed_route -verbose 1
+    incr rounds
+  }
+}
+
 # FILL AND SUPPLIES
 filler_placement $fill_cells
 global_connect
