@@ -6,8 +6,8 @@ include flow/config.mk
 
 BUILD ?= build/dpd
 THREADS ?= 8
-# The database that sign-off judges and the hand-off views come from: the ECO round's result.
-LAYOUT ?= 7_eco
+# The database that sign-off judges and the hand-off views come from: the ECO round's result with its fill.
+LAYOUT ?= 8_fill
 VIEWS = $(BUILD)/views
 SIGNOFF_TIMING = $(BUILD)/signoff_parasitics
 # The SPEF files are kept apart from the command's output folder, which copies of the build leave out.
@@ -42,7 +42,7 @@ STAGE_SCRIPTS = flow/scripts/settings.tcl constraints/dpd_func.sdc constraints/d
 STAMP = python3 scripts/stage_stamp.py
 staged = $(STAMP) check $@ $^ || { $(1) && $(STAMP) write $@ $^; }
 
-.PHONY: test own-checks check-four-state check-clock-tree views check-liberty check-abutment check-abutment-drc scan-sim spef handoff flow-env synth floorplan pdn place cts grt route final gds eco signoff ci-flow check-floorplan \
+.PHONY: test own-checks check-four-state check-clock-tree views check-liberty check-abutment check-abutment-drc check-abutment-density scan-sim spef handoff flow-env synth floorplan pdn place cts grt route final gds eco fill fill-timing signoff ci-flow check-floorplan \
   check-floorplan-rejects early pin-order pin-file committed-views check-lef formal clean
 
 # SYNTHESIS
@@ -123,11 +123,13 @@ $(BUILD)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt flow/config.mk
 	  --reference-dir $(realpath $(BUILD)) --map-files $(PLATFORM_DIR)/sg13g2.map
 
 # The SRAM libraries hold empty placeholder cells, which the merge may leave empty.
+stream = GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+  klayout -zz -rd design_name=dpd -rd in_def=$(1) -rd in_files="$(GDS_FILES)" -rd seal_file="" \
+  -rd out_file=$(2) -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/$(notdir $(basename $(2)))_gds.log
+
 $(BUILD)/%.gds: $(BUILD)/%.def $(BUILD)/klayout.lyt
-	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-	  klayout -zz -rd design_name=dpd -rd in_def=$< -rd in_files="$(GDS_FILES)" -rd seal_file="" \
-	  -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/$*_gds.log
+	$(call stream,$<,$@)
 
 $(BUILD)/layout.png: $(BUILD)/$(LAYOUT).gds flow/scripts/layout_image.py
 	klayout -zz -rd gds=$< -rd layers=$(PLATFORM_DIR)/sg13g2.lyp -rd image=$@ -r flow/scripts/layout_image.py
@@ -136,7 +138,7 @@ $(BUILD)/layout.png: $(BUILD)/$(LAYOUT).gds flow/scripts/layout_image.py
 # One repair round on the routed database, timed on the sign-off command's own extraction of it.
 ECO_TIMING = $(BUILD)/eco_parasitics
 ECO_SPEF = $(BUILD)/eco_spef
-eco: $(BUILD)/7_eco.odb $(BUILD)/7_eco.gds $(BUILD)/layout.png
+eco: $(BUILD)/7_eco.odb
 
 # The extraction follows the layout alone. The round takes it as an order-only input, since its report
 # and SPEF files carry dates and would otherwise count as changed inputs.
@@ -150,6 +152,39 @@ $(BUILD)/7_eco.odb: $(BUILD)/6_final.odb flow/scripts/eco.tcl $(STAGE_SCRIPTS) |
 	$(call staged,ECO_SPEF_DIR=$(ECO_SPEF) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD)/logs/7_eco.log)
 
 $(BUILD)/7_eco.def $(BUILD)/7_eco.v $(BUILD)/7_eco.sdc: $(BUILD)/7_eco.odb
+
+# FILL
+# On the ECO round's database: decap cells in long runs of fill cells, then Metal1 to Metal5 fill in the
+# database, and Activ and GatPoly fill in the GDS alone, since the database has no such layers. The fill
+# shapes are drawn on a GDS of the database with its decap cells, which holds the cells' own layers.
+fill: $(BUILD)/8_fill.odb $(BUILD)/8_fill.gds $(BUILD)/layout.png
+
+$(BUILD)/8_fill_cells.odb: $(BUILD)/7_eco.odb flow/scripts/fill_cells.tcl $(STAGE_SCRIPTS)
+	$(call staged,$(OPENROAD) flow/scripts/fill_cells.tcl 2>&1 | tee $(BUILD)/logs/8_fill_cells.log)
+
+$(BUILD)/8_fill_cells.def $(BUILD)/8_fill_clock.txt: $(BUILD)/8_fill_cells.odb
+
+$(BUILD)/8_fill_metal.txt: $(BUILD)/8_fill_cells.gds $(BUILD)/8_fill_clock.txt flow/scripts/fill_shapes.py
+	$(call staged,$(PYTHON_EXE) -u flow/scripts/fill_shapes.py --gds $(BUILD)/8_fill_cells.gds \
+	  --clock $(BUILD)/8_fill_clock.txt --metal $@ --device $(BUILD)/8_fill_device.gds \
+	  --report $(BUILD)/reports/8_fill_density.txt 2>&1 | tee $(BUILD)/logs/8_fill_shapes.log)
+
+$(BUILD)/8_fill_device.gds: $(BUILD)/8_fill_metal.txt
+
+$(BUILD)/8_fill.odb: $(BUILD)/8_fill_cells.odb $(BUILD)/8_fill_metal.txt flow/scripts/fill.tcl $(STAGE_SCRIPTS)
+	$(call staged,$(OPENROAD) flow/scripts/fill.tcl 2>&1 | tee $(BUILD)/logs/8_fill.log)
+
+$(BUILD)/8_fill.def $(BUILD)/8_fill.v $(BUILD)/8_fill.sdc: $(BUILD)/8_fill.odb
+
+$(BUILD)/8_fill.gds: $(BUILD)/8_fill.def $(BUILD)/8_fill_device.gds $(BUILD)/klayout.lyt flow/scripts/merge_fill.py
+	$(call stream,$<,$(BUILD)/8_fill_streamed.gds)
+	$(PYTHON_EXE) flow/scripts/merge_fill.py --gds $(BUILD)/8_fill_streamed.gds --fill $(BUILD)/8_fill_device.gds \
+	  --out $@ 2>&1 | tee $(BUILD)/logs/8_fill_merge.log
+
+# Timing of the filled layout with the fill floating, as built, and tied to ground: a study, outside the
+# stages (runs/fill.rst).
+fill-timing: $(BUILD)/8_fill.odb
+	$(OPENROAD) flow/scripts/fill_timing.tcl 2>&1 | tee $(BUILD)/logs/fill_timing.log
 
 # SIGN-OFF
 # The sign-off command's own extraction, run alone into a folder of the build, gives the parasitics that
@@ -253,6 +288,10 @@ CHECK_LEF = $(PYTHON_EXE) scripts/check_lef.py --lef views/dpd.lef --gds $(FINAL
 check-lef: $(FINAL_ODB) $(FINAL_GDS)
 	$(CHECK_LEF) 2>&1 | tee $(BUILD)/logs/check_lef.log
 
+# The kit's density deck on two abutted copies; the fault seam_fill_gap runs the same command.
+check-abutment-density: $(FINAL_GDS)
+	$(PYTHON_EXE) scripts/abutment_density.py --gds $(FINAL_GDS) --work $(BUILD)/abutment_density --threads $(THREADS) 2>&1 | tee $(BUILD)/logs/abutment_density.log
+
 check-abutment-drc: $(FINAL_GDS)
 	$(PYTHON_EXE) scripts/abutment_drc.py --gds $(FINAL_GDS) --work $(BUILD)/abutment_drc --threads $(THREADS) 2>&1 | tee $(BUILD)/logs/abutment_drc.log
 
@@ -266,7 +305,8 @@ scan-sim: $(FINAL_ODB) $(FINAL_NETLIST)
 flow-env:
 	$(CMD)
 
-own-checks: check-floorplan check-four-state check-clock-tree check-liberty check-abutment check-abutment-drc scan-sim check-lef
+own-checks: check-floorplan check-four-state check-clock-tree check-liberty check-abutment check-abutment-drc \
+  check-abutment-density scan-sim check-lef
 
 # FORMAL PROOFS
 # Mutants that change no port, memory pin or register in simulation are proved equal to the RTL here,
