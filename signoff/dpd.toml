@@ -7,12 +7,17 @@ figure = "ir_drop_pct"
 max = 1.5
 
 [vars]
-layout = "7_eco"                    # -D layout=6_final judges the database before the ECO round
+layout = "8_fill"                   # -D layout=7_eco judges the database before fill, 6_final before the ECO round
 
 [files]
 synth = "build/dpd/1_synth.v"
 odb = "build/dpd/$layout.odb"
 gds = "build/dpd/$layout.gds"
+
+# DECKS
+# The kit's density rules run in every whole run, on the block with its fill.
+[decks]
+density = true
 
 # MODES
 [[mode]]
@@ -92,24 +97,24 @@ built = "build/dpd/views/dpd_pin_order.txt"
 # stage is rebuilt in the copy; those that need the flow's settings run under make flow-env.
 [[fault]]
 name = "four_state_reset"
-build = "python3 tests/faults/four_state_reset.py build/dpd/7_eco.v"
-command = "python3 scripts/four_state_sim.py --netlist build/dpd/7_eco.v --work build/dpd/four_state"
+build = "python3 tests/faults/four_state_reset.py build/dpd/8_fill.v"
+command = "python3 scripts/four_state_sim.py --netlist build/dpd/8_fill.v --work build/dpd/four_state"
 says = "FAIL drv_valid unknown"
-needs = ["build/dpd/7_eco.v"]
+needs = ["build/dpd/8_fill.v"]
 
 [[fault]]
 name = "late_register_clock"
 build = "python3 tests/faults/clock_tree_delay.py build/dpd/spef/slow_1p08V_125C.spef"
-command = "make -s flow-env CMD='ODB=build/dpd/7_eco.odb SPEF_DIR=build/dpd/spef PARASITICS_REPORT=build/dpd/signoff_parasitics/report.json WORK=build/dpd/clock_tree THREADS=4 openroad -no_init -exit -threads 4 scripts/clock_tree_report.tcl'"
+command = "make -s flow-env CMD='ODB=build/dpd/8_fill.odb SPEF_DIR=build/dpd/spef PARASITICS_REPORT=build/dpd/signoff_parasitics/report.json WORK=build/dpd/clock_tree THREADS=4 openroad -no_init -exit -threads 4 scripts/clock_tree_report.tcl'"
 says = "FAIL core_clk skew"
-needs = ["build/dpd/7_eco.odb", "build/dpd/signoff_parasitics/report.json", "build/dpd/spef/slow_1p08V_125C.spef", "build/dpd/spef/typ_1p20V_25C.spef", "build/dpd/spef/fast_1p32V_m40C.spef"]
+needs = ["build/dpd/8_fill.odb", "build/dpd/signoff_parasitics/report.json", "build/dpd/spef/slow_1p08V_125C.spef", "build/dpd/spef/typ_1p20V_25C.spef", "build/dpd/spef/fast_1p32V_m40C.spef"]
 
 [[fault]]
 name = "moved_liberty_arc"
 build = "python3 tests/faults/liberty_arc.py views/dpd_slow.lib tbus_in[3] setup_rising 0.2"
 command = "make -s flow-env CMD='ODB=$(FINAL_ODB) VIEWS=views VIEWS_SDC=$(VIEWS)/sdc SPEF_DIR=$(SIGNOFF_SPEF) WORK=$(BUILD)/check_liberty openroad -no_init -exit -threads 4 scripts/check_liberty.tcl'"
 says = "FAIL slow tbus_in[3]"
-needs = ["build/dpd/7_eco.odb", "build/dpd/spef/slow_1p08V_125C.spef", "build/dpd/spef/typ_1p20V_25C.spef", "build/dpd/spef/fast_1p32V_m40C.spef"]
+needs = ["build/dpd/8_fill.odb", "build/dpd/spef/slow_1p08V_125C.spef", "build/dpd/spef/typ_1p20V_25C.spef", "build/dpd/spef/fast_1p32V_m40C.spef"]
 
 [[fault]]
 name = "abutment_hold"
@@ -119,21 +124,28 @@ says = "FAIL fast tbus hold"
 
 [[fault]]
 name = "seam_spacing"
-build = "python3 tests/faults/seam_spacing.py build/dpd/7_eco.gds"
-command = "python3 scripts/abutment_drc.py --gds build/dpd/7_eco.gds --work build/dpd/abutment_drc --threads 4"
+build = "python3 tests/faults/seam_spacing.py build/dpd/8_fill.gds"
+command = "python3 scripts/abutment_drc.py --gds build/dpd/8_fill.gds --work build/dpd/abutment_drc --threads 4"
 says = "FAIL M2.b at"
-needs = ["build/dpd/7_eco.gds"]
+needs = ["build/dpd/8_fill.gds"]
+
+[[fault]]
+name = "seam_fill_gap"
+build = "python3 tests/faults/seam_fill_gap.py build/dpd/8_fill.gds"
+command = "python3 scripts/abutment_density.py --gds build/dpd/8_fill.gds --work build/dpd/abutment_density --threads 4"
+says = "straddles the seam"
+needs = ["build/dpd/8_fill.gds"]
 
 [[fault]]
 name = "scan_chain_skip"
-build = "python3 tests/faults/scan_chain_skip.py build/dpd/7_eco.v"
-command = "python3 scripts/scan_shift_sim.py --odb build/dpd/7_eco.odb --netlist build/dpd/7_eco.v --work build/dpd/scan_sim --jobs 4"
+build = "python3 tests/faults/scan_chain_skip.py build/dpd/8_fill.v"
+command = "python3 scripts/scan_shift_sim.py --odb build/dpd/8_fill.odb --netlist build/dpd/8_fill.v --work build/dpd/scan_sim --jobs 4"
 says = "emerges after 730 edges, FAIL"
-needs = ["build/dpd/7_eco.odb", "build/dpd/7_eco.v"]
+needs = ["build/dpd/8_fill.odb", "build/dpd/8_fill.v"]
 
 [[fault]]
 name = "shifted_lef_pin"
 build = "python3 tests/faults/lef_pin_shift.py views/dpd.lef tbus_out[3] 0.42"
 command = "make -s flow-env CMD='$(CHECK_LEF)'"
 says = "FAIL signal pins"
-needs = ["build/dpd/7_eco.odb", "build/dpd/7_eco.gds"]
+needs = ["build/dpd/8_fill.odb", "build/dpd/8_fill.gds"]
