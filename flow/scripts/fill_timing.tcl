@@ -31,8 +31,7 @@ $ground setSigType GROUND
 set swire [odb::dbSWire_create $ground ROUTED]
 set count 0
 foreach fill [$block getFills] {
-  set box [odb::Rect]
-  $fill getRect $box
+  set box [$fill getRect]
   odb::dbSBox_create $swire [$fill getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] FILLWIRE
   odb::dbFill_destroy $fill
   incr count
