@@ -141,6 +141,22 @@ def fill(block, region, width, height, spacing, scratch, rounds=3):
     return shapes
 
 
+def drop_close(block, shapes, spacing, name):
+    """Takes out every fill square closer than `spacing` um to another one.
+
+    Squares placed from different origins, in neighbouring free polygons or in later rounds, came
+    closer than the rule in 282 places on Metal2 to Metal5 in a trial (MFil.b).
+    """
+    close = shapes.space_check(block.um(spacing), False, db.Metrics.Euclidian).polygons(1)
+    if close.is_empty():
+        return shapes, 0
+    crowded = shapes.interacting(close)
+    kept = shapes - crowded
+    if not kept.space_check(block.um(spacing), False, db.Metrics.Euclidian).is_empty():
+        fail(f"{name} fill still has squares closer than {spacing} um")
+    return kept, crowded.count()
+
+
 def metal_fill(block, name, number, clock, report):
     start = time.time()
     # Density counts drawn metal and fill, as the kit's deck does; the keep-out counts pin shapes too.
@@ -176,9 +192,12 @@ def metal_fill(block, name, number, clock, report):
         if after < METAL_TARGET:
             break
     spacing, shapes, after = chosen
+    shapes, removed = drop_close(block, shapes, spacing, name)
+    after = block.density(metal + shapes)
     short = "" if after >= METAL_TARGET else f", short of the {100 * METAL_TARGET:.0f}% aim: no free area left"
     report.append(f"{name}: {100 * before:.2f}% before fill, {100 * after:.2f}% after, {shapes.count()} "
-                  f"fill squares at {spacing} um spacing{short} ({time.time() - start:.0f} s)")
+                  f"fill squares at {spacing} um spacing, {removed} too close taken out{short} "
+                  f"({time.time() - start:.0f} s)")
     print(report[-1], flush=True)
     return shapes
 
@@ -201,11 +220,13 @@ def device_fill(block, report):
     trans = near(26, 0)
     keep_activ = (activ.sized(block.um(0.42)) + (gatpoly + cont).sized(block.um(1.1))
                   + nwell.sized(block.um(1.0)) + trans.sized(block.um(1.0)) + near(46, 21).sized(block.um(1.5)))
-    activ_fill = fill(block, open_area - keep_activ, 3.4, 3.4, 1.6, "activ")
+    activ_fill, activ_removed = drop_close(block, fill(block, open_area - keep_activ, 3.4, 3.4, 1.6, "activ"),
+                                           0.42, "Activ")
     others = activ + gatpoly + cont + near(14, 0) + near(7, 21) + near(28, 0) + activ_fill
     keep_gatpoly = (near(5, 23) + others.sized(block.um(1.1)) + nwell.sized(block.um(1.1))
                     + trans.sized(block.um(1.1)))
-    gatpoly_fill = fill(block, open_area - keep_gatpoly, 1.4, 1.4, 0.8, "gatpoly")
+    gatpoly_fill, gatpoly_removed = drop_close(
+        block, fill(block, open_area - keep_gatpoly, 1.4, 1.4, 0.8, "gatpoly"), 0.8, "GatPoly")
     activ_all = block.layer(1, 0) + block.layer(1, 20)
     gatpoly_all = block.layer(5, 0)
     activ_before = block.density(activ_all)
@@ -213,9 +234,9 @@ def device_fill(block, report):
     activ_after = block.density(activ_all + activ_fill)
     gatpoly_after = block.density(gatpoly_all + gatpoly_fill)
     report.append(f"Activ: {100 * activ_before:.2f}% before fill, {100 * activ_after:.2f}% after, "
-                  f"{activ_fill.count()} fill squares ({time.time() - start:.0f} s)")
+                  f"{activ_fill.count()} fill squares, {activ_removed} too close taken out ({time.time() - start:.0f} s)")
     report.append(f"GatPoly: {100 * gatpoly_before:.2f}% before fill, {100 * gatpoly_after:.2f}% after, "
-                  f"{gatpoly_fill.count()} fill squares")
+                  f"{gatpoly_fill.count()} fill squares, {gatpoly_removed} too close taken out")
     print("\n".join(report[-2:]), flush=True)
     return activ_fill, gatpoly_fill
 
