@@ -16,7 +16,8 @@ MUTANTS = {
     "flush_clear": {
         "files": {"dpd_queue_flush.sv": ("assign ring_clear = request & acknowledge_ring;",
                                          "assign ring_clear = request;"),
-                  "dpd_ring_bridge.sv": ("  dpd_queue_flush u_flush (", "  dpd_queue_flush_mutant u_flush (")},
+                  "dpd_ring_bridge.sv": ("  dpd_queue_flush u_flush (", "  dpd_queue_flush_mutant u_flush ("),
+                  "dpd.sv": ("  dpd_ring_bridge u_bridge (", "  dpd_ring_bridge_mutant u_bridge (")},
     },
 }
 
