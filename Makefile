@@ -272,20 +272,29 @@ own-checks: check-floorplan check-four-state check-clock-tree check-liberty chec
 # Mutants that change no port, memory pin or register in simulation are proved equal to the RTL here,
 # outside CI. Each proof has a second task that must fail, which shows that the mutant does differ inside.
 FORMAL = build/formal
-FORMAL_PROOFS = reset_sync:functional reset_sync:scan droop_count:equal droop_count:differs flush_clear:equal \
+# Longest first, so that the two jobs end close together. A proof task runs its base case and its
+# induction at once, so two jobs take four threads.
+FORMAL_JOBS = 2
+FORMAL_PROOFS = flush_whole:whole droop_count:equal reset_sync:functional reset_sync:scan reset_sync:shift \
+  reset_sync:shift_entry reset_sync:shift_resets_free droop_count:differs flush_whole:inside flush_clear:equal \
   flush_clear:differs flush_readers:ring flush_readers:regfile flush_readers:access flush_readers:loose_ring \
   flush_readers:loose_access
 
 formal:
 	mkdir -p $(FORMAL)
-	python3 formal/mutate.py --out $(FORMAL)/src 2>&1 | tee $(FORMAL)/mutate.log
-	for proof in $(FORMAL_PROOFS); do \
+	rm -f $(FORMAL)/*.rc
+	python3 formal/mutate.py --out $(FORMAL)/src > $(FORMAL)/mutate.log 2>&1; status=$$?; \
+	  cat $(FORMAL)/mutate.log; exit $$status
+	python3 formal/registers.py --out $(FORMAL)/src/dpd_registers.svh > $(FORMAL)/registers.log 2>&1; status=$$?; \
+	  cat $(FORMAL)/registers.log; exit $$status
+	printf '%s\n' $(FORMAL_PROOFS) | xargs -P $(FORMAL_JOBS) -I PROOF sh -c 'name=$${1%%:*}; task=$${1##*:}; \
+	  sby -f -d $(FORMAL)/$${name}_$$task formal/$$name.sby $$task > $(FORMAL)/$${name}_$$task.log 2>&1; \
+	  echo $$? > $(FORMAL)/$${name}_$$task.rc' sh PROOF
+	failed=0; for proof in $(FORMAL_PROOFS); do \
 	  name=$${proof%%:*}; task=$${proof##*:}; \
-	  status=0; sby -f -d $(FORMAL)/$${name}_$$task formal/$$name.sby $$task > $(FORMAL)/$${name}_$$task.log 2>&1 \
-	    || status=$$?; \
 	  grep -E 'summary|DONE' $(FORMAL)/$${name}_$$task.log || true; \
-	  if [ $$status -ne 0 ]; then echo "FAIL $$name $$task"; exit 1; fi; \
-	done
+	  if [ "$$(cat $(FORMAL)/$${name}_$$task.rc 2>/dev/null)" != 0 ]; then echo "FAIL $$name $$task"; failed=1; fi; \
+	done; exit $$failed
 
 # TEST
 # What CI runs: the model's tests, the bench with coverage and mutants, and the flow through placement.
