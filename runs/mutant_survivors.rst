@@ -35,10 +35,13 @@ proves them equal to the RTL with SymbiYosys, outside CI.
        state after the filter step (run ``abort``)
    * - 23
      - core memory stop without its ``scan_mode`` term
-     - proof: equal in every cycle with ``scan_mode`` at 0
+     - proof: equal in every cycle with ``scan_mode`` at 0, and in the shift
+       mode from its third cycle on; the first two cycles of the shift mode
+       can differ
    * - 29
      - ring-side queue clear held for the whole flush
-     - proof: the bridge's outputs equal wherever their readers take them
+     - proof: every port and memory pin of the block equal in every cycle,
+       with ``core_clk`` at least three times ``ring_clk``
    * - 93
      - droop step counter bit 2 inverted on an abort
      - proof: every output equal; the counter differs only while the sequence
@@ -94,8 +97,8 @@ Proofs (23, 29, 93)
 ``formal/mutate.py`` writes each mutant as a renamed copy of its RTL module,
 and each proof runs it beside the original from one arbitrary common state.
 The kit's clock-gate cell is modelled as its latch, and the clocks are
-modelled edge by edge. Each proof has a second task that must fail, which
-shows that the mutant does differ inside.
+modelled edge by edge. Each proof has at least one task that must fail,
+which shows that the mutant does differ inside.
 
 - 23: the reset synchronizer pair is equal in every cycle with ``scan_mode``
   at 0, as in functional operation and in every bench run. With
@@ -103,42 +106,81 @@ shows that the mutant does differ inside.
   mutant raises the memory stop for the two cycles after the core reset pin
   rises, which lengthens the ring's RESET answer by up to one ring cycle.
   The specification defines no ring behaviour in test mode.
+- 23 in the shift mode: the task ``shift`` assumes exactly what the shift
+  constraints hold by case analysis on the pair's inputs, ``scan_mode`` and
+  the reset pin at 1, and nothing else. ``scan_en``, also held at 1 there,
+  does not reach the pair, and the clock is free. The pair is then equal from
+  the third cycle of the mode on. It is not equal before that: if the
+  synchronizer still holds a low pin from before the mode began, the mutant
+  raises the memory stop until two edges have passed, and the task
+  ``shift_entry``, which compares from the first cycle, fails at step 0.
+  With the reset pin free in test mode the task ``shift_resets_free`` fails
+  at step 2. The RTL has no scan multiplexers, so these tasks take every flop
+  as loading its functional input. In the netlist every flop shifts chain
+  data instead, and the mutant's memory stop then follows the data in the
+  synchronizer's second flop. No proof here covers that.
 - 93: the droop estimator pair has every output and register equal, the
   step counter aside while the sequence is idle, where every way out loads
   it. The task that asserts the counter equal there too fails at step 1.
-- 29: the ring bridge pair, fed by the block's own reset synchronizers in
-  functional mode, with ``core_clk`` at least three times ``ring_clk``
-  (5.76 times in the specification), keeps every output equal wherever its
-  reader takes it: the full flags while the flush is done, the request words
-  with their valid flags, ``MEM_PENDING`` with ``reg_valid``. The proof is
-  inductive with lemmas on the flush handshake. A second set of proofs shows
-  that the ring, the register file and the memory access port read those
-  outputs only under the same qualifiers; with the qualifiers dropped they
-  fail. Without the qualifiers the bridge pair itself fails at step 6, since
-  the mutant empties the queues half a flush early.
+- 29: the task ``whole`` of ``formal/flush_whole.sby`` runs two copies of
+  the top level ``dpd`` on the same inputs, one with the mutant ring bridge,
+  and asserts every port and every pin of the six memory macros equal in
+  every cycle. Each bridge drives its real readers, the ring node, the
+  register file and the memory access port. The assumptions are the
+  functional mode (``scan_en`` and ``scan_mode`` at 0), ``core_clk`` at least
+  three times as fast as ``ring_clk`` (5.76 times in the specification's
+  clock table), a common start with the flush handshake at rest, and one
+  free output for each pair of macros, which stands for both macros because
+  their contents are part of the common start and their pins are asserted
+  equal. The predistorter, the adaptation engine and the droop estimator
+  read nothing from the bridge and are kept once: the mutant block reads the
+  original's copies, and the proof asserts in every cycle that the mutant
+  block drives each of them with the same inputs.
+  ``formal/registers.py`` lists every register outside the bridge and those
+  three units from the RTL, and checks that each of their inputs is asserted
+  and each output connected. The proof holds every listed register equal,
+  with the lemmas on the flush handshake, and is 1-inductive. The task
+  ``inside`` asserts the bridge's own outputs without their qualifiers,
+  from a flush already under way, and fails at step 2: at the first ring
+  edge of the flush the mutant writes zeros over the queue words, which the
+  original keeps until the last. The bridge pair and reader proofs that
+  were joined by reasoning before stay in the run as quicker checks.
 
-``make formal`` ran all eleven tasks in 4 minutes 23 seconds:
+A first version of ``whole`` kept every unit twice. Yices had not finished
+the second step of its base case after 5 minutes, and we stopped it. The
+first attempt at 29 with ABC's PDR engine and no lemmas gave no answer in an
+hour and was dropped. The mutation of 93 is modelled from the command's
+description ("bit 2 of the value after ``state <= IDLE;`` inverted"), as an
+inverted bit 2 on the abort branch, where the counter otherwise holds.
+
+``make formal`` runs two tasks at a time. A proof task runs its base case
+and its induction at once, so the run takes four threads. It ran all sixteen
+tasks in 7 minutes 44 seconds. ``whole`` took 7 minutes 41 seconds of that,
+the droop pair 3 minutes 6 seconds, and every other task about a minute or
+less:
 
 ::
 
-    [build/formal/reset_sync_functional] summary: successful proof by k-induction.
-    [build/formal/reset_sync_scan] summary:   failed assertion reset_sync_proof._witness_.check_54 at reset_sync_proof.sv:54.5-54.51
-    [build/formal/droop_count_equal] summary: Elapsed clock time [H:MM:SS (secs)]: 0:02:37 (157)
+    [build/formal/flush_whole_whole] summary: successful proof by k-induction.
     [build/formal/droop_count_equal] summary: successful proof by k-induction.
+    [build/formal/reset_sync_functional] summary: successful proof by k-induction.
+    [build/formal/reset_sync_scan] summary:   failed assertion reset_sync_proof._witness_.check_59 at reset_sync_proof.sv:96.7-96.53
+    [build/formal/reset_sync_shift] summary: successful proof by k-induction.
+    [build/formal/reset_sync_shift_entry] summary:   failed assertion reset_sync_proof._witness_.check_64 at reset_sync_proof.sv:96.7-96.53
+    [build/formal/reset_sync_shift_resets_free] summary:   failed assertion reset_sync_proof._witness_.check_63 at reset_sync_proof.sv:96.7-96.53 step 2
     [build/formal/droop_count_differs] summary:   failed assertion droop_proof._witness_.check_1342 at droop_proof.sv:89.7-89.29 step 1
+    [build/formal/flush_whole_inside] summary:   failed assertion flush_whole_proof._witness_.check_53945 at flush_whole_proof.sv:265.5-265.75 step 2
     [build/formal/flush_clear_equal] summary: successful proof by k-induction.
     [build/formal/flush_clear_differs] summary:   failed assertion flush_proof._witness_.check_1191 at flush_proof.sv:196.5-196.115 step 6
     [build/formal/flush_readers_ring] summary: successful proof by k-induction.
     [build/formal/flush_readers_regfile] summary: successful proof by k-induction.
     [build/formal/flush_readers_access] summary: successful proof by k-induction.
-    [build/formal/flush_readers_loose_ring] DONE (FAIL, rc=0)
-    [build/formal/flush_readers_loose_access] DONE (FAIL, rc=0)
+    [build/formal/flush_readers_loose_ring] summary:   failed assertion ring_reader_proof._witness_.check_336 at flush_readers_proof.sv:112.5-112.41
+    [build/formal/flush_readers_loose_access] summary:   failed assertion access_reader_proof._witness_.check_354 at flush_readers_proof.sv:542.5-542.45 step 1
+    [build/formal/flush_readers_loose_access] summary:   failed assertion access_reader_proof._witness_.check_384 at flush_readers_proof.sv:553.7-553.57 step 1
 
-The first attempt at 29 with ABC's PDR engine and no lemmas gave no answer
-in an hour and was dropped. The mutation of 93 is modelled from the
-command's description ("bit 2 of the value after ``state <= IDLE;``
-inverted"), as an inverted bit 2 on the abort branch, where the counter
-otherwise holds.
+The target fails when any task ends otherwise. A run that named a task
+missing from ``reset_sync.sby`` stopped with ``FAIL reset_sync no_such_task``.
 
 RTL assertions before reset
 ---------------------------
