@@ -148,7 +148,8 @@ def main():
             print(f"FAIL {line}")
             failures += 1
     rules = len(list(database.each_category()))
-    print(f"density deck: {rules} rules with markers, {failures} failing, {left_out} on TopMetal2 left out")
+    print(f"density deck: {rules} rules in its report, {failures} markers failing, {left_out} on TopMetal2 "
+          "left out")
 
     # FIGURES
     # Each layer over the pair, and in each window of the deck's grid that straddles the seam.
