@@ -13,17 +13,29 @@ layout.read(gds)
 top = layout.top_cells()[0]
 die = next(top.shapes(layout.find_layer(189, 4)).each()).bbox()
 strip = round(STRIP / layout.dbu)
+
+# The database's fill streams into a cell of its own (dpd_DEF_FILL), placed once at the origin; the Activ
+# and GatPoly fill lies in the top cell.
+cells = [top]
+for inst in top.each_inst():
+    if inst.cell.name.endswith("_DEF_FILL"):
+        if inst.trans != db.Trans() or inst.is_regular_array():
+            sys.exit(f"{gds}: {inst.cell.name} is not placed once at the origin")
+        cells.append(inst.cell)
+if len(cells) != 2:
+    sys.exit(f"{gds}: {len(cells) - 1} fill cells of the database, expected one")
 removed = 0
-for number, datatype in FILL_LAYERS:
-    index = layout.find_layer(number, datatype)
-    if index is None:
-        continue
-    shapes = top.shapes(index)
-    doomed = [shape for shape in shapes.each()
-              if shape.bbox().left < die.left + strip or shape.bbox().right > die.right - strip]
-    for shape in doomed:
-        shapes.erase(shape)
-    removed += len(doomed)
+for cell in cells:
+    for number, datatype in FILL_LAYERS:
+        index = layout.find_layer(number, datatype)
+        if index is None:
+            continue
+        shapes = cell.shapes(index)
+        doomed = [shape for shape in shapes.each()
+                  if shape.bbox().left < die.left + strip or shape.bbox().right > die.right - strip]
+        for shape in doomed:
+            shapes.erase(shape)
+        removed += len(doomed)
 if removed == 0:
     sys.exit(f"{gds}: no fill shape within {STRIP} um of the side edges")
 layout.write(gds)
