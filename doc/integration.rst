@@ -6,8 +6,8 @@ chip, one instance for each transmit channel. Every instance is the same
 GDS. The chip team takes the GDS, the abstract LEF, the Liberty views at
 slow, typical and fast, the netlist and the pin order, with the SPEF and
 SDC beside them. ``make handoff`` gathers them with their checksums from
-the ECO round's database (``7_eco``), which is the one signed off and
-handed off. These notes give what the chip needs to place the row, balance
+the filled database (``8_fill``): the ECO round's result with its decap
+cells and fill, which is the one signed off and handed off. These notes give what the chip needs to place the row, balance
 its clock tree on it, power it and run its scan. The ports and their
 behaviour are in the interface specification, and the floorplan and
 budgets are derived in the specification.
@@ -27,6 +27,15 @@ to the record (README, release 1.0). The sources are named as follows:
   committed in ``views/`` (run 5's ``rebuilt`` check found them equal);
 - own checks at ``e6905f1``: the project's checks (``make own-checks``) on
   the run 5 database at commit ``e6905f1``.
+
+Release 1.1 (README) changed that database by six hold buffers of the ECO
+round's second hold repair, decap cells in the rows and fill on every layer
+from Activ to TopMetal1. Its whole run and own checks measured every figure
+again on ``8_fill``. Where a figure moved, the table or text below gives
+the release 1.1 value and names ``release 1.1`` (the command's report of
+that run) or ``own checks of 1.1``; every figure still credited to run 5 or
+to ``e6905f1`` was measured equal in release 1.1, apart from the strap
+currents, which were not summed again (see Power).
 
 The row
 -------
@@ -187,7 +196,7 @@ limits are 2.7 ns of insertion and 0.6 ns of skew at slow.
      - 1.943 ns
      - 1.833 ns
      - 2.160 ns
-     - 0.327 ns
+     - 0.328 ns (own checks of 1.1; 0.327 ns at 1.0)
    * - ``core_clk``
      - typical
      - 1.043 ns
@@ -307,8 +316,8 @@ memory enables off. In functional operation both are 0. The longest chain
 needs 929 shift cycles, 37.16 us at 25 MHz.
 
 In shift every scan port has a budget of 16 ns in and out against its
-chain's clock. Run 5 timed shift with +1.026 ns setup at slow and
-+0.038 ns hold at fast, and the scan shift simulation of the netlist
+chain's clock. Release 1.1 timed shift with +1.026 ns setup at slow and
++0.042 ns hold at fast, and the scan shift simulation of the netlist
 passed a pattern through all eight chains (own checks at ``e6905f1``). The
 chain order is in the netlist. The SRAMs are on no chain, their enables
 are held off in ``scan_mode``, and their BIST pins are tied inactive inside
@@ -361,11 +370,11 @@ TopMetal2 grid connects to the straps by TopVia2 anywhere along them.
      - value
      - source
    * - current per rail, one instance
-     - 16.19 mA on VDD and on VSS
-     - run 5
+     - 16.23 mA on VDD and on VSS
+     - release 1.1
    * - current per rail, row of four
-     - 64.8 mA
-     - 4 x run 5
+     - 64.9 mA
+     - 4 x release 1.1
    * - current per VDD strap
      - 0.10 to 0.53 mA
      - run 5
@@ -373,16 +382,17 @@ TopMetal2 grid connects to the straps by TopVia2 anywhere along them.
      - 0.11 to 0.56 mA
      - run 5
    * - static drop, VDD
-     - 0.333 mV (0.028%)
-     - run 5
+     - 0.318 mV (0.027%)
+     - release 1.1
    * - static drop, VSS
-     - 0.276 mV (0.023%)
-     - run 5
+     - 0.238 mV (0.020%)
+     - release 1.1
    * - block's share of the drop limit
      - 1.5% (18 mV) of the specification's 3% per rail
      - specification
 
-The strap currents are summed over the TopVia1 cuts of each strap in the
+The strap currents are run 5's, on the release 1.0 database; release
+1.1's power is 0.25% higher, and they were not summed again. They are summed over the TopVia1 cuts of each strap in the
 command's IR solution. That solution holds each strap at the supply over
 its whole length, so the drop along TopMetal1 between the chip's TopVia2
 cuts belongs to the chip's half of the limit, with its TopMetal2 grid. The
@@ -410,6 +420,101 @@ north pins between 1,030.56 and 1,076.64 um, and west and east pins between
 y = 635.46 and 662.34 um at a 1.68 um pitch, all pin centres from the die's
 lower left corner. The pin order file, read from the database, gives every
 pin.
+
+Fill and density
+----------------
+
+The block carries its own fill from Activ to TopMetal1 (``8_fill``, record
+``fill.rst`` in ``runs/``): decap cells in the long runs of fill cells,
+Metal1 to Metal5 fill in the database and the GDS, Activ and GatPoly fill in
+the GDS where no cell stands, and fill squares on TopMetal1 between the
+straps. Every whole sign-off run judges the block alone against the kit's
+density deck. The block-alone figures are the fill stage's report of the
+release 1.1 database, counted as the deck counts (TopMetal1 measured the
+same way on the database before fill, which the stage leaves unchanged
+there); the seam figures are the own check's on the same database. The own check ``make check-abutment-density`` runs the same
+deck on two abutted copies and measures each layer in the deck's 800 um
+windows that straddle the seam.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 22 18
+
+   * - layer
+     - kit's range, block / window
+     - block alone
+     - windows across the seam
+     - source
+   * - Activ
+     - 35% to 55% / 25% to 65%
+     - 38.63%
+     - 38.62% to 40.21%
+     - fill stage; own checks
+   * - GatPoly
+     - at least 15% / none
+     - 23.98%
+     - 23.98% to 26.71%
+     - fill stage; own checks
+   * - Metal1
+     - 35% to 60% / 25% to 75%
+     - 39.71%
+     - 39.97% to 41.71%
+     - fill stage; own checks
+   * - Metal2
+     - 35% to 60% / 25% to 75%
+     - 37.26%
+     - 38.00% to 41.96%
+     - fill stage; own checks
+   * - Metal3
+     - 35% to 60% / 25% to 75%
+     - 38.72%
+     - 39.60% to 43.32%
+     - fill stage; own checks
+   * - Metal4
+     - 35% to 60% / 25% to 75%
+     - 48.82%
+     - 47.56% to 53.97%
+     - fill stage; own checks
+   * - Metal5
+     - 35% to 60% / 25% to 75%
+     - 41.52%
+     - 43.16% to 50.70%
+     - fill stage; own checks
+   * - TopMetal1
+     - 25% to 70% / none
+     - 56.92%
+     - 55.94% to 57.16%
+     - fill stage; own checks
+   * - TopMetal2
+     - 25% to 70% / none
+     - 0% (the chip's)
+     - left out
+     - fill stage; own checks
+
+TopMetal2 is the chip's over the whole outline: the block draws nothing on
+it, so its TopMetal2 density is 0% and the kit's global TopMetal2 rule
+(TM2.c, 25% minimum) fails for the block alone. It stands as pending in
+the block's sign-off with that reason. The chip's TopMetal2 grid and its
+TopMetal2 fill over the row must meet the kit's TopMetal2 density over the
+chip, and the chip's TopVia2 lands only on the block's TopMetal1 straps.
+
+Inside the outline the chip adds no fill on any other layer: Activ,
+GatPoly, Metal1 to Metal5 and TopMetal1 are filled by the block, up to
+0.5 um from the die edge, clear of the SRAMs' 10 um halo and of the pin
+windows. Chip fill there would break the block's spacing or short to it.
+The abstract blocks Metal1 to Metal5 over the whole die but for the pin
+windows, so a chip fill tool that reads it stays off those layers; it has no
+obstruction on TopMetal1 (see above), so TopMetal1 fill must be kept off the
+block by the chip's own rule. Between abutted instances there is no gap to
+fill: the fill of two copies is at least 1.0 um apart across the seam,
+wider than the kit's 0.42 um fill spacing.
+
+Neither the flow's extraction nor the sign-off command's counts fill: both
+gave the same capacitance on every net with and without it. The views, the
+SPEF and the sign-off slack are therefore those of the layout without its
+fill. With every fill rectangle tied to ground, the upper bound of what fill
+adds, the block still holds +0.206 ns of setup at slow and +0.051 ns of hold
+at fast (``make fill-timing``, record ``fill.rst``).
 
 Port budgets, drivers and loads
 -------------------------------
@@ -493,8 +598,8 @@ time a slower edge at an input, or a larger load at an output, itself.
 Timing views
 ------------
 
-Each Liberty view is written by ``write_timing_model`` from the run 5
-database, with the command's extracted parasitics of its corner and the
+Each Liberty view is written by ``write_timing_model`` from the signed-off
+database (``8_fill`` in release 1.1), with the command's extracted parasitics of its corner and the
 functional constraints, leaving out the driving cell at the inputs, which
 the tool would count into every arc. A view holds, for every port bit:
 
@@ -508,12 +613,17 @@ layout, the worst difference over 478 port figures is 1.0 ps at slow,
 typical and fast (own checks at ``e6905f1``). The abstract, the three
 views and the pin order are committed in ``views/``, each naming its
 generator and the commit it was built at, and every whole sign-off run
-compares them with its rebuild.
+compares them with its rebuild. Release 1.1's views equal release 1.0's
+but for their first line (source database and commit), the Liberty area
+attribute (2,412,485 to 2,414,110.75) and ``core_clk``'s earliest falling
+clock-tree arc, 0.08 to 0.19 ps earlier (fast to slow); the abstract and
+the pin order are otherwise unchanged. Fill is in no view: the abstract
+already blocks Metal1 to Metal5, and neither extraction counts fill.
 
 The views leave out:
 
-- paths inside the block, which run 5 timed (setup +0.502 ns at slow,
-  hold +0.038 ns at fast, functional mode);
+- paths inside the block, which release 1.1 timed (setup +0.502 ns at
+  slow, hold +0.042 ns at fast, functional mode);
 - derates, so the chip's own OCV derates apply to the arcs;
 - the input edge, since the arcs are taken with an ideal transition at the
   pin;
@@ -547,20 +657,20 @@ mode at typical, 1.2 V and 25 C.
      - value
      - source
    * - total
-     - 19.43 mW
-     - run 5
+     - 19.48 mW
+     - release 1.1
    * - internal, switching, leakage
-     - 15.49, 3.92, 0.013 mW
-     - run 5
+     - 15.49, 3.92, 0.063 mW
+     - release 1.1
    * - clock network, registers, logic, SRAMs
-     - 9.56, 7.60, 0.86, 1.41 mW
-     - run 5
+     - 9.56, 7.60, 0.91, 1.41 mW
+     - release 1.1
    * - workload length, energy
-     - 1,052 us, 20.4 uJ
-     - run 5
+     - 1,052 us, 20.5 uJ
+     - release 1.1
    * - row of four
-     - 77.7 mW
-     - 4 x run 5
+     - 77.9 mW
+     - 4 x release 1.1
 
 This is an average over the whole run, most of which is ring traffic. From
 the bench figures, the four pulses and their updates take about 9,000 core
@@ -571,9 +681,10 @@ activity comes from a simulation without cell delays.
 Open items
 ----------
 
-- Hold slack at fast is +0.038 ns in both modes (run 5), below the 0.05 ns
-  margin that the ECO round repairs to, because the round routes every
-  clock net again after its repair.
+- Hold slack at fast is +0.042 ns in both modes (release 1.1), on
+  ``fb_q`` port paths, below the ECO round's 0.05 ns margin: the round
+  times port paths at fast against another reference register than
+  sign-off's, 19 ps later (record ``eco_hold.rst`` in ``runs/``).
 - Capture cycles (``scan_mode`` 1, ``scan_en`` 0) and changes of
   ``scan_en`` and ``scan_mode`` are timed in no mode.
 - A core reset shorter than the window that the interface specification
@@ -581,10 +692,10 @@ Open items
   should hold ``core_rst_n`` low for at least that long.
 - Power is given only as an average over the workload. Power during a
   pulse train alone is not measured.
-- The block carries fill on TopMetal1 only. With the kit's density rules,
-  Activ is at 34.2% and Metal1 to Metal5 at 13.8% to 27.1% of the block,
-  under the 35% minimum (release record in ``runs/``). Until the block gets
-  its own fill, the chip's fill must cover Activ and Metal1 to Metal5 over
-  the outline.
+- Fill is counted by neither extraction, so sign-off slack leaves out the
+  fill's floating capacitance; with the fill tied to ground, setup at slow
+  falls from +0.502 ns to +0.206 ns (record ``fill.rst``).
+- TopMetal2 density (TM2.c) fails for the block alone, which draws nothing
+  on the chip's layer; it is judged at the chip.
 - The four-instance row, the chip's clock tree and an LVS of the abutted
   pins are left to the chip level.
