@@ -209,17 +209,80 @@ beside this file.
      - 
      - 11 density rules
      - 916,689
+   * - ECO round with a second hold repair
+     - ``bc847df``
+     - ECO and route; flow's extraction: fast hold from +0.038 to +0.052
+     - +0.502
+     - 0
+     - +0.052 (flow)
+     - 0
+     - 0 (router)
+     - 915,960
+   * - fill stage; first whole run with density
+     - ``dc1f013``, working build
+     - drc fails fill spacing (M2Fil.b to M5Fil.b, 282 markers); routing,
+       lvs and every other check run pass; stopped in faults
+     -
+     -
+     -
+     -
+     - 282 fill spacing + TM2.c
+     -
+   * - fill with close squares taken out
+     - ``9934763``, working build
+     - drc, routing, lvs: only TM2.c open (pending); seam density passes;
+       timing checks pass
+     - +0.502
+     - 0
+     - +0.042
+     -
+     - TM2.c (pending)
+     - 916,787
+   * - ``make signoff`` from a clean checkout
+     - ``6d9719b``
+     - GDS, ECO, fill, whole sign-off with density (SIGNOFF OPEN: TM2.c
+       pending) and own checks, 146 minutes; its ``--release`` run was cut
+       off in ``faults`` when the machine stopped, and has no verdict
+     - +0.502
+     - 0
+     - +0.042
+     - 0
+     - TM2.c (pending)
+     - 916,787
+   * - release 1.1: ``make signoff`` from a clean checkout
+     - ``ef22874``
+     - GDS, ECO, fill, whole sign-off with density (SIGNOFF OPEN: TM2.c
+       pending) and own checks, 265 minutes; ``8_fill.odb`` equal to
+       that of ``6d9719b``
+     - +0.502
+     - 0
+     - +0.042
+     - 0
+     - TM2.c (pending)
+     - 916,787
+   * - release 1.1: ``signoff run --release``
+     - ``ef22874``, same checkout and database
+     - SIGNOFF FAIL: 30 passed, failed drc on TM2.c alone (pending, not
+       allowed under the release bars); record 25 of 25; 72 minutes
+     - +0.502
+     - 0
+     - +0.042
+     -
+     - TM2.c (pending)
+     - 916,787
 
 The flow's own figures (first route, rebuild) come from its estimate of the
 extracted parasitics; the sign-off figures from the command's own
-extraction. The layout picture ``layout.png`` is of the ECO round 3 database
-(``7_eco``, flow of ``e294cc0``). Records: ``synth_time_bins.rst``, ``signoff_run1.rst``,
+extraction. The layout picture ``layout.png`` is of the release 1.1 database
+(``8_fill``), with fill hidden. Records: ``synth_time_bins.rst``, ``signoff_run1.rst``,
 ``signoff_run2.rst``, ``signoff_run3.rst``, and ``own_checks.rst`` for the
 project's own checks on the signed-off database, ``eco_trial.rst``,
 ``clock_figures.rst`` for the clock tree on the command's parasitics,
 ``seam_markers.rst`` for the seam DRC's notes, ``flow_timing.rst`` for the
 flow's timing against the command's, ``eco_signoff_spef.rst`` for the ECO
 rounds on the command's parasitics, ``exceptions.rst`` for what the timing
-exceptions cover, ``release.rst`` for sign-off run 5 and the release
-run, and ``mutant_survivors.rst`` for the mutants that survived run 3, the
+exceptions cover, ``release.rst`` for sign-off run 5 and the release 1.0
+run, ``eco_hold.rst`` for the ECO round's second hold repair, ``fill.rst``
+for the fill stage, timing with fill and density, ``release_1_1.rst`` for
+release 1.1, and ``mutant_survivors.rst`` for the mutants that survived run 3, the
 RTL assertions before reset and the core reset's RESET window.

@@ -4,29 +4,35 @@
 
 ![layout](runs/layout.png)
 
-**Release 1.0 is signed off.** It is the database `7_eco` that the flow and the ECO round of commit `e294cc0` build. From a clean checkout of commit `e6905f1`, `make signoff` rebuilt it from an empty build folder in 85 minutes, the whole sign-off ended SIGNOFF PASS and every own check passed. The same checkout, brought to commit `aaf42bb` (the bench merge, views rewritten from the same database), then gave SIGNOFF PASS in `signoff run signoff/dpd.toml --release` (record in `runs/release.rst`). No item is pending, so the repository has no `signoff/pending` list.
+**Release 1.1** is the database `8_fill`: the ECO round's result with decap cells and fill on every layer from Activ to TopMetal1, built by the flow, the ECO round and the fill stage of commit `ef22874`. From a clean checkout of `ef22874`, `make signoff` rebuilt it from an empty build folder in 265 minutes; the whole sign-off, now with the kit's density rules, ended SIGNOFF OPEN: 29 checks passed, the only failing item is on the pending list, and every own check passed. Then `signoff run signoff/dpd.toml --release` in the same checkout: SIGNOFF FAIL, 30 checks passed and `drc` failed on TM2.c alone, since no item may be open at a release (record in `runs/release_1_1.rst`). The one open item is the kit's global TopMetal2 density (TM2.c), listed in `signoff/pending`: TopMetal2 belongs to the chip, and the block draws nothing on it. An earlier clean run of `6d9719b`, which differs from `ef22874` only in documents, built the same `8_fill.odb` (SHA-256 `975c672408cf315d`) and ended the same way.
+
+**Release 1.0** (the database `7_eco`, no fill below TopMetal1) was signed off from a clean checkout of `e6905f1` (`make signoff`, SIGNOFF PASS) and `aaf42bb` (`--release`, SIGNOFF PASS), without density rules (`runs/release.rst`). It stays buildable from those commits.
+
+What changed from 1.0 to 1.1: the ECO round repairs hold a second time on the extraction of its routed result (`runs/eco_hold.rst`); the fill stage (`make fill`) adds 67,929 decap cells, Metal1 to Metal5 fill in the database and Activ and GatPoly fill in the GDS (`runs/fill.rst`); every whole run judges density, and an own check runs the density rules on two abutted copies; the views come from `8_fill`; `make formal` proves mutant 23 in shift mode (from its third cycle) and mutant 29 on the whole block (`runs/mutant_survivors.rst`). The RTL, the netlist's function, the pins and the outline are those of 1.0.
 
 The RTL is frozen as of commit `469786c`, and the outline with it: die 1,946.88 x 1,297.92 um = **2,526,894 um2**, from 53% starting utilization on the frozen netlist at 1.5:1 (derivation in the specification, section Floorplan, RTL freeze and frozen outline). The sign-off configuration holds it as a goal.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock setup, func, slow, 5% OCV | slack >= 0 | +0.502 ns | release run |
-| hold, func, fast | slack >= 0 | +0.038 ns | release run |
-| scan shift setup (slow) and hold (fast) | slack >= 0 | +1.026 ns, +0.038 ns | release run |
+| core clock setup, func, slow, 5% OCV | slack >= 0 | +0.502 ns | release 1.1 |
+| hold, func, fast | slack >= 0 | +0.042 ns | release 1.1 |
+| scan shift setup (slow) and hold (fast) | slack >= 0 | +1.026 ns, +0.042 ns | release 1.1 |
 | clock insertion, slow, flops and memories | <= 2.7 ns | 2.160 ns max (1.833 min); typical 1.170 to 1.381, fast 0.802 to 0.960 | own checks on the command's SPEF |
-| clock skew, slow, flops and memories | <= 0.6 ns | 0.327 ns | own checks on the command's SPEF |
-| clock-pin slew, typical | <= 150 ps | 84.6 ps | release run |
-| port registers from the mean arrival, core_clk, slow | <= 0.5 ns | 0.137 ns | release run |
-| static IR drop per rail | <= 3% (block goal 1.5%) | 0.028% | release run |
-| power on the workload, typical | | 19.43 mW | release run |
-| DRC (kit deck), routing, antennas, LVS | clean | clean | release run |
-| die area | <= 2,526,895 um2 (goal) | 2,526,894 um2 | release run |
+| clock skew, slow, flops and memories | <= 0.6 ns | 0.328 ns | own checks on the command's SPEF |
+| clock-pin slew, typical | <= 150 ps | 84.6 ps | release 1.1 |
+| port registers from the mean arrival, core_clk, slow | <= 0.5 ns | 0.137 ns | release 1.1 |
+| static IR drop per rail | <= 3% (block goal 1.5%) | 0.027% | release 1.1 |
+| power on the workload, typical | | 19.48 mW | release 1.1 |
+| DRC (kit deck), routing, antennas, LVS | clean | clean | release 1.1 |
+| density (kit deck), block alone | Activ 35-55%, Metal1-5 35-60%, TopMetal1 25-70% | Activ 38.6%, Metal1-5 37.3% to 48.8%, TopMetal1 56.9%; TopMetal2 0% (pending, the chip's layer) | release 1.1, fill stage report |
+| density, windows across the seam of two copies | 25-65% Activ, 25-75% metal | Activ 38.6-40.2%, Metal1-5 38.0% to 54.0% | own checks |
+| die area | <= 2,526,895 um2 (goal) | 2,526,894 um2 | release 1.1 |
 | throughput | 1 cycle per sample | 1.0 | bench workload |
 | update after last capture | <= N + 32*TIME_BINS + 128 | 1,211 of 1,408 cycles | bench workload |
 | drive latency | <= 15, fixed | 14, spread 0 | bench workload |
-| utilization | 53% at the floorplan | 53.00% start, 57.7% final | `make check-floorplan`, release run |
-| coverage lines / branches | >= 90% | 99.7% / 99.2% | release run |
-| mutants all / control | >= 85% / 70% | 28 of 30 / 19 of 20 | release run |
+| utilization | 53% at the floorplan | 53.00% start, 57.7% final | `make check-floorplan`, release 1.1 |
+| coverage lines / branches | >= 90% | 99.7% / 99.2% | release 1.1 |
+| mutants all / control | >= 85% / 70% | 28 of 30 / 19 of 20 | release 1.1 |
 | Liberty views against flat extracted timing | within 50 ps | 1.0 ps worst (slow, typical, fast) | own checks |
 | two abutted instances, tbus and ring | slack >= 0 | setup +4.913 ns (slow), hold +0.785 ns (fast) | own checks, on the committed views |
 | seam DRC of two abutted GDS copies | no new marker | none | own checks |
@@ -34,27 +40,31 @@ The RTL is frozen as of commit `469786c`, and the outline with it: die 1,946.88 
 | four-state simulation after reset | no unknown control output | none | own checks |
 | abstract against GDS and database | equal | equal | own checks (`make check-lef`) |
 
-Figures come from the release run: `make signoff` and the own checks it runs at commit `e6905f1`, then `--release` at `aaf42bb`. They equal those of sign-off run 5 on the working build, on the same database. The bench figures come from the frozen RTL (`469786c`); the bench of `ee72fdf` gave the same figures and the mutant scores above.
+Figures come from the release 1.1 run at commit `ef22874`: `make signoff` and the own checks it runs, then `--release`. Later commits change documents and records only. The bench figures come from the frozen RTL (`469786c`); the bench of `ee72fdf` gave the same figures and the mutant scores above.
 
 ## Closed and open
 
 Closed:
-- Specification, interface specification, review table and integration notes (`doc/`), bit-exact model and bench, full RTL, constraints for `func` and `shift`, flow to GDS with scan, clock tree, routing, fill and an ECO round, the project's own checks and their planted faults, the RTL freeze and the die area.
-- The flow times each corner with the command's capacitance factors (1.12 slow, 0.88 fast), and its routed report equals the command's within 1 ps (`runs/flow_timing.rst`). Setup at slow rose from +0.029 ns to +0.502 ns.
-- The ECO round (`make eco`) repairs on the command's own SPEF of the routed database and is the signed-off database. It mended two hold misses at fast and two SRAM outputs over their 64 fF limit (`runs/eco_signoff_spef.rst`).
+- Specification, interface specification, review table and integration notes (`doc/`), bit-exact model and bench, full RTL, constraints for `func` and `shift`, flow to GDS with scan, clock tree, routing, an ECO round and fill, the project's own checks and their planted faults, the RTL freeze and the die area.
+- Fill: decap cells in the rows and Metal1 to Metal5, Activ and GatPoly fill, kept out of the SRAMs' halo, the pin windows and 0.5 um from the die edge; the metal fill is in the database, where the routing trace checks it. Every density rule of the block passes but TopMetal2's, and the windows across the seam of two copies pass (`runs/fill.rst`).
+- The flow times each corner with the command's capacitance factors (1.12 slow, 0.88 fast), and its routed report equals the command's within 1 ps on internal paths (`runs/flow_timing.rst`).
+- The ECO round (`make eco`) repairs on the command's own SPEF of the routed database, routes the clock nets again, then repairs hold once more on its own extraction with the clock wires final and routes only the nets that changed (`runs/eco_signoff_spef.rst`, `runs/eco_hold.rst`).
 - Clock insertion and skew are measured over every register and memory clock pin on the command's SPEF at slow, typical and fast (`runs/clock_figures.rst`).
 - Every timing exception is accounted for by mode and constraint line, the shift mode holds both resets by case analysis, and each clock-to-clock bound says what it serves (`runs/exceptions.rst`).
 - The eight `metal1_pin_Offgrid` notes of the seam DRC are a pin box of the kit's single-port SRAM 1 nm off the grid, inside the macros that sign-off takes as black boxes (`runs/seam_markers.rst`).
 - Hand-off views: `make handoff` builds GDS, LEF, three Liberty views, netlist, the command's SPEF at three corners, the SDC of both modes at each corner, the pin order and checksums; LEF, Liberty and pin order are committed in `views/` and compared with every rebuild.
+- Mutant 29 is proved equal on the whole block and mutant 23 in shift mode from the mode's third cycle, each with a task that must fail and does (`make formal`, `runs/mutant_survivors.rst`).
 
 Open, and known weaknesses:
-- Hold at fast is +0.038 ns, below the ECO round's 0.05 ns margin, because routing the clock nets again moves their arrivals.
-- Mutants 23, 29 and 93 of the draw survive the bench, which cannot reach them; `make formal` proves each equal to the RTL outside CI, one of them (29) with a last joining step by reasoning, and 23 only in functional mode (`runs/mutant_survivors.rst`). Mutants 10, 19 and 97 now fail a bench run; 19 is caught only because the simulation has no delays.
+- TopMetal2 density (TM2.c) fails for the block alone, which draws nothing on the chip's layer (`signoff/pending`); so the whole run ends SIGNOFF OPEN, not PASS, and the release bar, under which nothing may be open, is not met: the release run ends SIGNOFF FAIL on that item alone. Release 1.1 is not signed off by the command.
+- Hold at fast is +0.042 ns at sign-off, on `fb_q` port paths, below the ECO round's 0.05 ns margin: the round's session holds both corners and takes the ports' reference register at a clock arrival 19 ps later than sign-off's at fast (`runs/eco_hold.rst`).
+- Neither extraction counts fill. With every fill rectangle tied to ground, the upper bound, setup at slow falls from +0.502 ns to +0.206 ns and fast hold from +0.052 to +0.051 ns in the flow's timing; the floating share is not measured (`runs/fill.rst`).
+- Density stays short of the 45% aim on Activ (38.6%), Metal1 (39.7%), Metal2 (37.3%), Metal3 (38.7%) and Metal5 (41.5%): the rows are full of cells, and the free space between wires is narrow (`runs/fill.rst`).
+- Mutant 23 in shift mode is equal only from the third cycle of the mode, and the proof models the flops loading their functional inputs, not the scan chains; mutant 19 is caught only because the simulation has no delays (`runs/mutant_survivors.rst`).
 - Capture cycles (`scan_mode` 1, `scan_en` 0) and changes of `scan_en` and `scan_mode` are timed in no mode.
 - The four-state simulation leaves out `scan_out`: the chains end on data registers, which are unknown until loaded.
 - Power is an average over the workload, most of which is ring traffic; power during a pulse train alone is not measured.
-- The row of four, the chip's clock tree and an LVS of the abutted pins are left to the chip level (`doc/integration.rst`).
-- Metal density: the configured sign-off does not run the kit's density rules. A separate run with them (`runs/release.rst`) fails: the block has fill on TopMetal1 only, and Activ (34.2%) and Metal1 to Metal5 (13.8% to 27.1%) are under the kit's 35% minimum. The macro needs Activ and Metal1 to Metal5 fill, in the block or at the chip level over its outline.
+- The row of four, the chip's clock tree, its TopMetal2 fill and an LVS of the abutted pins are left to the chip level (`doc/integration.rst`).
 
 ## Tools
 
@@ -63,13 +73,13 @@ The installed `signoff` command is the project's sign-off; only SIGNOFF PASS cou
 ## Use
 
 - Test command (what CI runs): `make test`
-- Build to GDS: `make final`; ECO round on the command's parasitics, the signed-off database: `make eco`
+- Build to GDS: `make final`; ECO round on the command's parasitics: `make eco`; fill, the signed-off database: `make fill`; timing of the filled layout with the fill floating and tied to ground: `make fill-timing`
 - Whole sign-off and own checks, from a clean checkout: `make signoff` (`SIGNOFF_FLAGS=--record` writes the record); release: `signoff run signoff/dpd.toml --release` after it
 - Hand-off from the signed-off database (`FINAL_ODB`, `FINAL_GDS`, `FINAL_NETLIST`): `make handoff` writes GDS, abstract LEF, Liberty at slow, typical and fast, netlist, the sign-off command's SPEF at the three corners, the SDC of `func` and `shift` at each corner as the command timed them, the pin order and `SHA256SUMS` into `build/dpd/handoff`
 - Committed views: `views/` keeps the LEF, the three Liberty views and the pin order as generated, each naming its generator and source commit; `make committed-views` copies them from the build, and every whole run compares them with the rebuild (`[[rebuilt]]`)
-- Own checks: `make own-checks` (floorplan, four-state simulation, clock tree, Liberty against flat timing, abutment timing on the committed views, seam DRC, scan shift, abstract against GDS and database)
+- Own checks: `make own-checks` (floorplan, four-state simulation, clock tree, Liberty against flat timing, abutment timing on the committed views, seam DRC, the kit's density rules on two abutted copies, scan shift, abstract against GDS and database)
 - Model cases: `python3 model/gen_cases.py`
-- Notes for chip integration (row, clocks, resets, scan, power, views): `doc/integration.rst`
+- Notes for chip integration (row, clocks, resets, scan, power, fill and density, views): `doc/integration.rst`
 - Formal proofs of the mutants that the bench cannot reach: `make formal`
 
 Flow stages redo only when their inputs' content changes (a stamp beside each database). Threads are pinned by `THREADS` (default 8), so a rebuild repeats exactly.
