@@ -71,7 +71,8 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=pulse_train",
+      "+test=idle",
       "+test=constant",
       "+test=last_bin",
       "+test=short_after_long",

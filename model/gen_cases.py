@@ -431,16 +431,20 @@ ALL_ON = CONTROL_ENABLE | CONTROL_ADAPT | CONTROL_DROOP
 
 # RUNS
 
-def run_workload(folder, time_bins):
-    script = Script("workload", 1, "back-to-back 1,024-sample pulses with adaptation and droop", time_bins)
+def workload_setup(script, time_bins):
     script.reset()
     script.read(REG_ID)
     configure(script, ALL_ON, 1024, 3, 6, lms_shift=7, droop_shift=4, loop_gain=pack(0x4000 - 300, 200))
     script.load(WAVE_BASE, radar_pulse(1024, 11))
     load_table(script, range(time_bins))
-    amplifier = Amplifier(gain=(0x3C00, 0x0300), compression=0x0900,
-                          bin_gains={t: (0x3C00 - 40 * t, 0x0300 + 25 * t) for t in range(time_bins)},
-                          bin_shift=6, noise=6, seed=5, time_bins=time_bins)
+    return Amplifier(gain=(0x3C00, 0x0300), compression=0x0900,
+                     bin_gains={t: (0x3C00 - 40 * t, 0x0300 + 25 * t) for t in range(time_bins)},
+                     bin_shift=6, noise=6, seed=5, time_bins=time_bins)
+
+
+def run_workload(folder, time_bins):
+    script = Script("workload", 1, "back-to-back 1,024-sample pulses with adaptation and droop", time_bins)
+    amplifier = workload_setup(script, time_bins)
     tbus = tbus_start(1, others=0x14)
     script.pulse("now", 40, tbus, amplifier)
     second = script.pulse("END", 3, tbus, amplifier)
@@ -455,6 +459,46 @@ def run_workload(folder, time_bins):
     script.check(CAPTURE_BASE + 1000, 24)
     script.check(WAVE_BASE + 508, 8)
     script.figures(1)
+    return script.finish(folder)
+
+
+def run_pulse_train(folder, time_bins):
+    script = Script("pulse_train", 1, "1,024-sample pulses with adaptation and droop at the shortest interval",
+                    time_bins)
+    amplifier = workload_setup(script, time_bins)
+    tbus = tbus_start(1, others=0x14)
+    script.pulse("now", 40, tbus, amplifier)
+
+    # The next start is decided at edge C + 1,408, where the update budget of the pulse before ends. Its strobe
+    # is on tbus_in one cycle earlier.
+    budget = 1024 + 32 * time_bins + 128
+    second = script.pulse("C", budget, tbus, amplifier)
+    script.poll_start(second)
+    script.pulse("C", budget, tbus, amplifier)
+    script.poll_join()
+    script.pulse("C", budget, tbus, amplifier)
+
+    # ring quiet to the end of the last interval
+    script.wait("C", budget)
+    script.idle()
+    check_counters(script)
+    script.check_droop(range(time_bins))
+    script.check_table(range(time_bins))
+    script.check(CAPTURE_BASE + 1000, 24)
+    script.check(WAVE_BASE + 508, 8)
+    script.figures(1)
+    return script.finish(folder)
+
+
+def run_idle(folder, time_bins):
+    script = Script("idle", 1, "configured and loaded, then 60 us with no pulse and no ring frame", time_bins)
+    workload_setup(script, time_bins)
+    script.idle()
+    script.ring_wait(1200)
+    check_counters(script)
+    script.read(REG_STATUS)
+    script.check(TABLE_BASE + 32 * (time_bins - 1), 8)
+    script.check(WAVE_BASE + 508, 8)
     return script.finish(folder)
 
 
@@ -983,6 +1027,8 @@ RUNS = {
     "saturation": run_saturation,
     "busy_broadcast": run_busy_broadcast,
     "shadow": run_shadow,
+    "pulse_train": run_pulse_train,
+    "idle": run_idle,
 }
 
 

@@ -1,151 +1,10 @@
-include = "signoff/dpd.limits.toml"
-design = "design.json"
-
-# the block's half of the chip's 3% drop budget, since the two levels add
-[[goal]]
-figure = "ir_drop_pct"
-max = 1.5
-
-[vars]
-layout = "8_fill"                   # -D layout=7_eco judges the database before fill, 6_final before the ECO round
-
-[files]
-synth = "build/dpd/1_synth.v"
-odb = "build/dpd/$layout.odb"
-gds = "build/dpd/$layout.gds"
-
-# DECKS
-# The kit's density rules run in every whole run, on the block with its fill.
-[decks]
-density = true
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/dpd_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/dpd_shift.sdc"]
-
-# MACROS
-# The models are the kit's functional ones, wrapped to record the pins for the bench's check of every
-# bank access.
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-model = ["tb/dpd_tb_pkg.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/dpd_sram_1p_model.sv"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-model = ["tb/dpd_tb_pkg.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "tb/dpd_sram_2p_model.sv"]
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after placement; the RTL declares the ports with scan_out tied low"
+include = ["signoff/dpd.limits.toml", "signoff/dpd_common.toml"]
 
 # POWER
+# The pulse train at the shortest interval, from the edge that samples the first start strobe to the last
+# pulse's C + 1,408, four whole intervals of 2,447 cycles. The chip's supply and the IR check are sized on
+# this peak. signoff/dpd_idle.toml and signoff/dpd_workload.toml measure the other two cases.
 [power]
-workload = "test=workload"
-
-# CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_bridge.u_reg_queue.write_gray", "u_bridge.u_reg_queue.write_binary[3]", "u_bridge.u_reg_queue.read_gray", "u_bridge.u_reg_queue.read_binary[3]", "u_bridge.u_mem_queue.write_gray", "u_bridge.u_mem_queue.write_binary[3]", "u_bridge.u_mem_queue.read_gray", "u_bridge.u_mem_queue.read_binary[3]", "u_bridge.u_response.toggle", "u_bridge.u_flush.request", "u_bridge.u_flush.acknowledge", "u_bridge.core_reset_flag", "u_bridge.u_flag_sync.q"]
-reason = "Gray pointers of both request queues (the top bit is shared with the binary count), the response toggle, the flush request and acknowledge, and the core-reset flag with its return; each enters a two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["core_rst_n", "ring_rst_n"]
-reason = "each reset pin is sampled by its own domain's two-flop synchronizer; the core reset pin also feeds the ring-side synchronizer that answers RESET"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_bridge.u_reg_queue.storage", "u_bridge.u_mem_queue.storage"]
-reason = "a queue word is written before the Gray write pointer moves, and read only once the synchronized pointer shows it"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_bridge.u_response.ring_data"]
-reason = "the response word is held before the toggle flips, and the ring side loads it only after the toggle's synchronizer"
-
-[[crossing]]
-scheme = "static"
-from = ["inst_id"]
-reason = "instance number strapped at the chip level, constant while either clock runs"
-
-# HAND-OFF VIEWS
-# The committed abstract, timing views and pin order must equal those that the run's build just wrote.
-[[rebuilt]]
-committed = "views/dpd.lef"
-built = "build/dpd/views/dpd.lef"
-
-[[rebuilt]]
-committed = "views/dpd_*.lib"
-built = "build/dpd/views/dpd_*.lib"
-
-[[rebuilt]]
-committed = "views/dpd_pin_order.txt"
-built = "build/dpd/views/dpd_pin_order.txt"
-
-# FAULTS
-# Each is planted in a copy of the built project and must turn one of the project's own checks from a
-# pass into a fail. The commands call the check scripts directly, as the make targets do, so that no
-# stage is rebuilt in the copy; those that need the flow's settings run under make flow-env.
-[[fault]]
-name = "four_state_reset"
-build = "python3 tests/faults/four_state_reset.py build/dpd/8_fill.v"
-command = "python3 scripts/four_state_sim.py --netlist build/dpd/8_fill.v --work build/dpd/four_state"
-says = "FAIL drv_valid unknown"
-needs = ["build/dpd/8_fill.v"]
-
-[[fault]]
-name = "late_register_clock"
-build = "python3 tests/faults/clock_tree_delay.py build/dpd/spef/slow_1p08V_125C.spef"
-command = "make -s flow-env CMD='ODB=build/dpd/8_fill.odb SPEF_DIR=build/dpd/spef PARASITICS_REPORT=build/dpd/signoff_parasitics/report.json WORK=build/dpd/clock_tree THREADS=4 openroad -no_init -exit -threads 4 scripts/clock_tree_report.tcl'"
-says = "FAIL core_clk skew"
-needs = ["build/dpd/8_fill.odb", "build/dpd/signoff_parasitics/report.json", "build/dpd/spef/slow_1p08V_125C.spef", "build/dpd/spef/typ_1p20V_25C.spef", "build/dpd/spef/fast_1p32V_m40C.spef"]
-
-[[fault]]
-name = "moved_liberty_arc"
-build = "python3 tests/faults/liberty_arc.py views/dpd_slow.lib tbus_in[3] setup_rising 0.2"
-command = "make -s flow-env CMD='ODB=$(FINAL_ODB) VIEWS=views VIEWS_SDC=$(VIEWS)/sdc SPEF_DIR=$(SIGNOFF_SPEF) WORK=$(BUILD)/check_liberty openroad -no_init -exit -threads 4 scripts/check_liberty.tcl'"
-says = "FAIL slow tbus_in[3]"
-needs = ["build/dpd/8_fill.odb", "build/dpd/spef/slow_1p08V_125C.spef", "build/dpd/spef/typ_1p20V_25C.spef", "build/dpd/spef/fast_1p32V_m40C.spef"]
-
-[[fault]]
-name = "abutment_hold"
-build = "python3 tests/faults/liberty_arc.py views/dpd_fast.lib tbus_in[2] hold_rising 5.0"
-command = "VIEWS=views WORK=build/dpd/abutment sta -no_init -no_splash -exit scripts/abutment.tcl"
-says = "FAIL fast tbus hold"
-
-[[fault]]
-name = "seam_spacing"
-build = "python3 tests/faults/seam_spacing.py build/dpd/8_fill.gds"
-command = "python3 scripts/abutment_drc.py --gds build/dpd/8_fill.gds --work build/dpd/abutment_drc --threads 4"
-says = "FAIL M2.b at"
-needs = ["build/dpd/8_fill.gds"]
-
-[[fault]]
-name = "seam_fill_gap"
-build = "python3 tests/faults/seam_fill_gap.py build/dpd/8_fill.gds"
-command = "python3 scripts/abutment_density.py --gds build/dpd/8_fill.gds --work build/dpd/abutment_density --threads 4"
-says = "straddles the seam"
-needs = ["build/dpd/8_fill.gds"]
-
-[[fault]]
-name = "scan_chain_skip"
-build = "python3 tests/faults/scan_chain_skip.py build/dpd/8_fill.v"
-command = "python3 scripts/scan_shift_sim.py --odb build/dpd/8_fill.odb --netlist build/dpd/8_fill.v --work build/dpd/scan_sim --jobs 4"
-says = "emerges after 730 edges, FAIL"
-needs = ["build/dpd/8_fill.odb", "build/dpd/8_fill.v"]
-
-[[fault]]
-name = "shifted_lef_pin"
-build = "python3 tests/faults/lef_pin_shift.py views/dpd.lef tbus_out[3] 0.42"
-command = "make -s flow-env CMD='$(CHECK_LEF)'"
-says = "FAIL signal pins"
-needs = ["build/dpd/8_fill.odb", "build/dpd/8_fill.gds"]
+workload = "test=pulse_train"
+from_ns = 663902.82
+to_ns = 748862.66
