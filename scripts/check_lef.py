@@ -315,10 +315,13 @@ def main():
     chip_rects += [rect for rect in lef["obs"] if rect[0] == CHIP_LAYER]
     if chip_rects:
         faults.append(f"the LEF has {len(chip_rects)} shapes on {CHIP_LAYER}")
-    for purpose, pair in layers[CHIP_LAYER].items():
-        if not gds_region(pair).is_empty():
-            faults.append(f"the GDS has {purpose} shapes on {CHIP_LAYER} {pair}")
-    report.item("chip layer", faults, f"nothing on {CHIP_LAYER} in LEF or GDS")
+    # Every datatype of the layer number counts, those the map leaves out too.
+    chip_number = layers[CHIP_LAYER]["drawing"][0]
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.layer == chip_number and not gds_region((info.layer, info.datatype)).is_empty():
+            faults.append(f"the GDS has shapes on {CHIP_LAYER} {info.layer}/{info.datatype}")
+    report.item("chip layer", faults, f"nothing on {CHIP_LAYER} ({chip_number}/*) in LEF or GDS")
 
     # OBSTRUCTION
     faults = []
