@@ -282,7 +282,9 @@ A bank draws access power only in the cycles in which its enable is high,
 so each enable is raised only for an access whose word is used. The table
 names the cycle in which a bank's pin registers hold the access; the macro
 makes it at the next edge. Every access reads or writes, never both, so a
-write holds the read enable low. Bank ``n >> 9`` holds waveform or capture
+write holds the read enable low. In every other cycle the select, the read
+enable and the write enable of each port are all low, since the macro draws
+clock power with a read or write enable high even while it is deselected. Bank ``n >> 9`` holds waveform or capture
 word ``n`` at address ``n mod 512``. A table word of sample ``n`` lies at
 ``t*16 + (a >> 1)`` in the odd bank and at ``t*16 + ((a + 1) >> 1) mod 16``
 in the even bank, with ``t`` and ``a`` from the predistorter rules.

@@ -261,8 +261,45 @@ leave the memories out. It also gives the minimum and maximum insertion at
 typical and fast, which the chip needs to balance its tree.
 
 Clock gates (``sg13g2_slgcp_1`` behind ``dpd_clock_gate``, test enable on
-``scan_en``) switch the predistorter, capture, adaptation, each droop bin,
-the register file and the ring groups.
+``scan_en``, so every gate is open in scan shift) stop each unit's registers
+while the unit has nothing to do. Each enable opens on the cycle that starts
+the work, so the first and last edges of a pulse or an update are clocked,
+and stays open in reset so that synchronous clears act.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - gated group
+     - clock runs
+   * - sequencer
+     - from a pass's start until its last sample has left
+   * - predistorter pipeline
+     - while samples are in flight
+   * - capture
+     - from the start through the capture window and one cycle after its
+       last write
+   * - adaptation engine
+     - while replay samples are in flight
+   * - droop estimator, and each droop bin's sum and filter
+     - during the update, and for a bin when it is summed or filtered
+   * - table bank read-modify-write, each bank
+     - from an update request until its result has reached the port B pins
+   * - memory pin and output registers, each bank
+     - on a request and in the cycle after a read
+   * - memory access port
+     - while a ring request is at the queue head or being served
+   * - request stage and response register of the crossing
+     - on a flush, a queued or held request, or a response
+   * - register file
+     - on a register write or a settings copy at pulse start
+   * - ring request storage (``ring_clk``)
+     - on a push or a clear
+
+The crossing's pointers, toggles and synchronizers, the reset synchronizers,
+the timing-bus stage, the control registers and three registers in each
+memory wrapper run on every edge, 91 ``core_clk`` flops in all, so 96% of the
+registers are behind a gate (synthesis of the gated RTL).
 
 Timing closure
 --------------
@@ -281,9 +318,13 @@ works on estimates with 0.05 ns of setup and hold margin. The last round
 slow and fast, repairs to 0.1 ns of setup and 0.05 ns of hold, buffers any
 SRAM output above 57.6 fF (90% of its 64 fF limit, which the resizer does not
 repair on a net that a macro drives), and routes the changed nets and every
-clock net again. Its database, ``7_eco``, is the one signed off and handed
-off. The hold margin does not fully survive the clock nets' new routes, so
-the signed-off hold slack at fast is below 0.05 ns.
+clock net again. Its database, ``7_eco``, with its fill (``8_fill``) is the one signed off and handed
+off. Routing the clock nets again moves their arrivals by a few
+picoseconds, so hold is repaired once more on the extraction of the routed
+round (``flow/scripts/eco_hold.tcl``), in a session that loads the fast
+corner alone and reads the constraints after the extraction. The port
+budgets then count from the same reference register as sign-off's timing
+at fast, and only the nets that the repair changes are routed again.
 
 Power grid
 ----------

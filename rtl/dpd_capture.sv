@@ -39,21 +39,25 @@ module dpd_capture (
   logic        delay_bank;
   logic        data_bank;
 
-  // FEEDBACK PIN REGISTERS
+  // CAPTURE CLOCK
+  // Open from the start decision to the cycle after the last write. The pin
+  // registers also load on the start edge and on the edge after the last
+  // write, and neither value is used.
   dpd_clock_gate u_gate (
     .clk         (clk),
-    .enable      (sample),
+    .enable      (start | sample | writing | ~rst_n),
     .test_enable (scan_en),
     .gclk        (capture_clk)
   );
 
+  // FEEDBACK PIN REGISTERS
   always_ff @(posedge capture_clk) begin
     feedback <= {fb_i, fb_q};
     feedback_valid <= fb_valid;
   end
 
   // WRITE WINDOW
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       writing <= 1'b0;
       index <= '0;

@@ -191,6 +191,7 @@ module dpd_core
   dpd_sequencer u_sequencer (
     .clk          (core_clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .play_start   (play_start),
     .replay_start (replay_start),
     .pulse_len    (pulse_len),
@@ -234,6 +235,7 @@ module dpd_core
   dpd_mem_access u_mem_access (
     .clk             (core_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .mem_stop        (mem_stop),
     .idle            (idle),
     .start           (start),
@@ -270,6 +272,7 @@ module dpd_core
   dpd_sram_1p u_wave0 (
     .clk        (core_clk),
     .mem_stop   (mem_stop),
+    .scan_en    (scan_en),
     .scan_mode  (scan_mode),
     .read       (wave_read[0]),
     .write      (wave_write[0]),
@@ -281,6 +284,7 @@ module dpd_core
   dpd_sram_1p u_wave1 (
     .clk        (core_clk),
     .mem_stop   (mem_stop),
+    .scan_en    (scan_en),
     .scan_mode  (scan_mode),
     .read       (wave_read[1]),
     .write      (wave_write[1]),
@@ -297,6 +301,7 @@ module dpd_core
   dpd_sram_1p u_cap0 (
     .clk        (core_clk),
     .mem_stop   (mem_stop),
+    .scan_en    (scan_en),
     .scan_mode  (scan_mode),
     .read       (cap_read[0]),
     .write      (capture_write[0]),
@@ -308,6 +313,7 @@ module dpd_core
   dpd_sram_1p u_cap1 (
     .clk        (core_clk),
     .mem_stop   (mem_stop),
+    .scan_en    (scan_en),
     .scan_mode  (scan_mode),
     .read       (cap_read[1]),
     .write      (capture_write[1]),
@@ -413,6 +419,7 @@ module dpd_core
     .clk        (core_clk),
     .rst_n      (rst_n),
     .mem_stop   (mem_stop),
+    .scan_en    (scan_en),
     .scan_mode  (scan_mode),
     .pd_rd_en   (even_rd_en),
     .pd_rd_addr (even_rd_addr),
@@ -432,6 +439,7 @@ module dpd_core
     .clk        (core_clk),
     .rst_n      (rst_n),
     .mem_stop   (mem_stop),
+    .scan_en    (scan_en),
     .scan_mode  (scan_mode),
     .pd_rd_en   (odd_rd_en),
     .pd_rd_addr (odd_rd_addr),

@@ -42,6 +42,7 @@ module dpd_droop
   localparam logic [4:0] DIVIDE_LAST = 5'd29;
   localparam logic [4:0] DRAIN_LAST = 5'd5;
 
+  logic                    update_clk;
   state_t                  state;
   logic [4:0]              count;
   logic [BIN_W-1:0]        bin;
@@ -92,6 +93,18 @@ module dpd_droop
   logic signed [15:0]      correction_i;
   logic signed [15:0]      correction_q;
 
+  // UPDATE CLOCK
+  // Open through replay and the steps after it. An abort in the divide
+  // leaves the dividers stopped part way, and the next start loads them
+  // afresh. An abort in the sweep sets sweep_valid on its own edge, which
+  // keeps the clock open for the edge that clears it.
+  dpd_clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (replay_start | eps_valid | start | (state != IDLE) | sweep_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (update_clk)
+  );
+
   // RUNNING SUM
   // Samples arrive in order, so a bin's samples are contiguous and every
   // reached bin starts with a fresh sum. No clear of the bin sums is needed.
@@ -99,7 +112,7 @@ module dpd_droop
   assign sum_next_i = (same_bin ? running_i : 26'sd0) + 26'(signed'(eps[31:16]));
   assign sum_next_q = (same_bin ? running_q : 26'sd0) + 26'(signed'(eps[15:0]));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
       have_previous <= 1'b0;
     end else if (replay_start) begin
@@ -109,7 +122,7 @@ module dpd_droop
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     if (eps_valid) begin
       previous_bin <= eps_bin;
       running_i <= sum_next_i;
@@ -129,7 +142,7 @@ module dpd_droop
     .DIVISOR_W  (11),
     .QUOTIENT_W (16)
   ) u_divide_i (
-    .clk      (clk),
+    .clk      (update_clk),
     .rst_n    (rst_n),
     .start    (start),
     .dividend (running_i),
@@ -143,7 +156,7 @@ module dpd_droop
     .DIVISOR_W  (11),
     .QUOTIENT_W (16)
   ) u_divide_q (
-    .clk      (clk),
+    .clk      (update_clk),
     .rst_n    (rst_n),
     .start    (start),
     .dividend (running_q),
@@ -153,7 +166,7 @@ module dpd_droop
   );
 
   // SEQUENCE
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       count <= '0;
@@ -235,7 +248,7 @@ module dpd_droop
   assign average_next_i = (bin == last_bin) ? quotient_i : 16'(sum_selected_i >>> bin_shift);
   assign average_next_q = (bin == last_bin) ? quotient_q : 16'(sum_selected_q >>> bin_shift);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
       filter_valid <= 1'b0;
     end else begin
@@ -243,7 +256,7 @@ module dpd_droop
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     if (state == FILTER) begin
       filter_bin <= bin;
       average_i <= average_next_i;
@@ -274,7 +287,7 @@ module dpd_droop
   assign correction_i = 16'(corrected_i >>> (5'(droop_shift) + 5'd10));
   assign correction_q = 16'(corrected_q >>> (5'(droop_shift) + 5'd10));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_valid <= 1'b0;
     end else begin
@@ -282,7 +295,7 @@ module dpd_droop
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     if (state == SWEEP) begin
       sweep_address <= {bin, entry};
       sweep_delta <= {correction_i, correction_q};

@@ -4,6 +4,7 @@ module dpd_mem_access
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  mem_stop,
   input  logic                  idle,
   input  logic                  start,          // a pulse start is decided this cycle
@@ -43,6 +44,7 @@ module dpd_mem_access
     RESPOND
   } state_t;
 
+  logic        access_clk;
   state_t      state;
   logic [1:0]  count;
   logic        serve;
@@ -69,7 +71,17 @@ module dpd_mem_access
   assign decode_capture = (region == 4'd2) & in_range & ~mem_req_write;
   assign decode_table = (region == 4'd3) & in_range & ({1'b0, mem_req_addr[9:5]} < 6'(TIME_BINS));
 
-  always_ff @(posedge clk) begin
+  // ACCESS CLOCK
+  // Every register here changes only while a request is at the head or
+  // being served.
+  dpd_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (mem_req_valid | (state != EMPTY) | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (state == EMPTY && mem_req_valid) begin
       request_write <= mem_req_write;
       hit_wave <= decode_wave;
@@ -90,7 +102,7 @@ module dpd_mem_access
   // reset by one edge.
   assign serve = (state == READY) & mem_req_valid & idle & ~start & ~mem_stop;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= EMPTY;
       count <= '0;
@@ -148,7 +160,7 @@ module dpd_mem_access
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (state == WAIT && count == 2'd2) begin
       mem_resp_data <= read_data;
     end

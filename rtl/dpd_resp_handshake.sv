@@ -2,6 +2,7 @@
 module dpd_resp_handshake (
   // CORE SIDE
   input  logic        core_clk,
+  input  logic        holding_clk,                     // core_clk, gated
   input  logic        core_clear,
   input  logic        core_load,
   input  logic [31:0] core_data,
@@ -23,9 +24,15 @@ module dpd_resp_handshake (
   always_ff @(posedge core_clk) begin
     if (core_clear) begin
       toggle <= 1'b0;
-      holding <= '0;
     end else if (core_load) begin
       toggle <= ~toggle;
+    end
+  end
+
+  always_ff @(posedge holding_clk) begin
+    if (core_clear) begin
+      holding <= '0;
+    end else if (core_load) begin
       holding <= core_data;
     end
   end

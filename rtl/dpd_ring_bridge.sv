@@ -34,6 +34,7 @@ module dpd_ring_bridge (
 );
 
   logic        storage_clk;
+  logic        stage_clk;
   logic        ring_clear;
   logic        core_stop;
   logic        core_clear;
@@ -129,7 +130,17 @@ module dpd_ring_bridge (
   assign stage_free = ~reg_held | reg_valid;
   assign reg_pop = reg_head_valid & stage_free & ~core_stop;
 
-  always_ff @(posedge core_clk) begin
+  // STAGE AND RESPONSE CLOCK
+  // Open for a request at the head or in the stage, a response and a flush.
+  // The pointers, the toggle and the synchronizers stay on the free clock.
+  dpd_clock_gate u_core_gate (
+    .clk(core_clk),
+    .enable(core_clear | reg_head_valid | reg_held | resp_load),
+    .test_enable(scan_en),
+    .gclk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
     if (core_clear) begin
       reg_held <= 1'b0;
     end else if (stage_free) begin
@@ -137,9 +148,10 @@ module dpd_ring_bridge (
     end
   end
 
-  // The word is loaded whenever the stage is free. After a flush the queue
-  // words are zero, so the stage comes up known.
-  always_ff @(posedge core_clk) begin
+  // The word is loaded whenever the stage is free and its clock runs. The
+  // flush keeps the clock running until two edges after the queue words are
+  // zeroed, so the stage comes up known.
+  always_ff @(posedge stage_clk) begin
     if (stage_free) begin
       reg_request <= reg_head;
     end
@@ -169,6 +181,7 @@ module dpd_ring_bridge (
 
   dpd_resp_handshake u_response (
     .core_clk(core_clk),
+    .holding_clk(stage_clk),
     .core_clear(core_clear),
     .core_load(resp_load),
     .core_data(resp_word),

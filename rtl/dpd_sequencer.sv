@@ -4,6 +4,7 @@ module dpd_sequencer
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             play_start,     // cycle s+1
   input  logic             replay_start,   // cycle C+2
   input  logic [10:0]      pulse_len,
@@ -27,6 +28,7 @@ module dpd_sequencer
   output logic [BIN_W-1:0] sample_bin
 );
 
+  logic             pass_clk;
   logic             active;
   logic             replay;
   logic [10:0]      index;
@@ -58,7 +60,18 @@ module dpd_sequencer
   assign read_index = begin_pass ? 10'd0 : index[9:0];
   assign read_replay = begin_pass ? replay_start : replay;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // PASS CLOCK
+  // Open from the start of a pass until its last sample has left. The
+  // tracking registers then hold the values that a free clock would keep
+  // loading, since the index no longer moves.
+  dpd_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (begin_pass | active | address_valid | delay_valid | data_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       replay <= 1'b0;
@@ -81,7 +94,7 @@ module dpd_sequencer
   assign replay_index = read_index;
 
   // SAMPLE TRACKING
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       address_valid <= 1'b0;
       delay_valid <= 1'b0;
@@ -93,7 +106,7 @@ module dpd_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     address_replay <= read_replay;
     address_index <= read_index;
     delay_replay <= address_replay;

@@ -2,6 +2,7 @@
 module dpd_sram_1p (
   input  logic        clk,
   input  logic        mem_stop,
+  input  logic        scan_en,
   input  logic        scan_mode,
   input  logic        read,
   input  logic        write,
@@ -10,9 +11,10 @@ module dpd_sram_1p (
   output logic [31:0] read_data
 );
 
-  logic        enable_pin;
+  logic        pin_clk;
   logic        write_pin;
   logic        read_pin;
+  logic        output_load;
   logic [8:0]  address_pin;
   logic [31:0] data_pin;
   logic [31:0] macro_out;
@@ -20,15 +22,26 @@ module dpd_sram_1p (
   // PIN REGISTERS
   // No asynchronous reset, so a reset edge never lands in the macro's setup
   // and hold window. mem_stop rises one edge before the logic reset and
-  // clears the enable on a clock edge instead.
+  // clears the enables on a clock edge instead. Both enables fall between
+  // accesses, because the macro draws clock power with either one high even
+  // while it is deselected.
   always_ff @(posedge clk) begin
-    enable_pin <= (read | write) & ~mem_stop;
+    write_pin <= write & ~mem_stop;
+    read_pin <= read & ~mem_stop;
+    output_load <= read_pin;
   end
 
-  always_ff @(posedge clk) begin
+  // ADDRESS, DATA AND OUTPUT CLOCK
+  // Open for a request and in the cycle after the macro reads.
+  dpd_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (read | write | output_load),
+    .test_enable (scan_en),
+    .gclk        (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
     if (read | write) begin
-      write_pin <= write;
-      read_pin <= read;
       address_pin <= address;
       data_pin <= write_data;
     end
@@ -37,7 +50,7 @@ module dpd_sram_1p (
   // MACRO
   RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (enable_pin & ~scan_mode),
+    .A_MEN       ((write_pin | read_pin) & ~scan_mode),
     .A_WEN       (write_pin),
     .A_REN       (read_pin),
     .A_ADDR      (address_pin),
@@ -56,9 +69,11 @@ module dpd_sram_1p (
   );
 
   // OUTPUT REGISTER
-  // Loaded every cycle with no enable mux, since the macro's clock-to-output
-  // leaves little of the cycle. The macro holds its output between reads.
-  always_ff @(posedge clk) begin
+  // No enable mux, since the macro's clock-to-output leaves little of the
+  // cycle. The macro changes its output only on a read and holds it until
+  // the next, so loading on the edge after each read gives the register the
+  // same value in every cycle as loading on every edge.
+  always_ff @(posedge pin_clk) begin
     read_data <= macro_out;
   end
 

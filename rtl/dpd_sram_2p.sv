@@ -4,6 +4,7 @@ module dpd_sram_2p #(
 ) (
   input  logic clk,
   input  logic mem_stop,
+  input  logic scan_en,
   input  logic scan_mode,
   input  logic rd_en,
   input  logic [ADDR_W-1:0] rd_addr,
@@ -16,25 +17,39 @@ module dpd_sram_2p #(
   // PIN REGISTERS
   // These have no asynchronous reset. A reset edge inside the macro's setup
   // and hold window could write a wrong word, so mem_stop clears the enables
-  // on a clock edge instead.
+  // on a clock edge instead. The enable registers also drive the read and
+  // write enables, so both are low between accesses, because the macro draws
+  // clock power with either one high even while it is deselected.
+  logic pin_clk;
   logic read_enable;
   logic [ADDR_W-1:0] read_address;
   logic write_enable;
   logic [ADDR_W-1:0] write_address;
   logic [31:0] write_word;
+  logic output_load;
 
   always_ff @(posedge clk) begin
     read_enable <= rd_en & ~mem_stop;
     write_enable <= wr_en & ~mem_stop;
+    output_load <= read_enable;
   end
 
-  always_ff @(posedge clk) begin
+  // ADDRESS, DATA AND OUTPUT CLOCK
+  // Open for a request and in the cycle after the macro reads.
+  dpd_clock_gate u_gate (
+    .clk(clk),
+    .enable(rd_en | wr_en | output_load),
+    .test_enable(scan_en),
+    .gclk(pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
     if (rd_en) begin
       read_address <= rd_addr;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pin_clk) begin
     if (wr_en) begin
       write_address <= wr_addr;
       write_word <= wr_data;
@@ -55,7 +70,7 @@ module dpd_sram_2p #(
       .A_CLK(clk),
       .A_MEN(port_a_enable),
       .A_WEN(1'b0),
-      .A_REN(1'b1),
+      .A_REN(read_enable),
       .A_ADDR(read_address),
       .A_DIN(32'd0),
       .A_DLY(1'b1),
@@ -71,7 +86,7 @@ module dpd_sram_2p #(
       .A_BIST_BM(32'd0),
       .B_CLK(clk),
       .B_MEN(port_b_enable),
-      .B_WEN(1'b1),
+      .B_WEN(write_enable),
       .B_REN(1'b0),
       .B_ADDR(write_address),
       .B_DIN(write_word),
@@ -92,7 +107,7 @@ module dpd_sram_2p #(
       .A_CLK(clk),
       .A_MEN(port_a_enable),
       .A_WEN(1'b0),
-      .A_REN(1'b1),
+      .A_REN(read_enable),
       .A_ADDR(read_address),
       .A_DIN(32'd0),
       .A_DLY(1'b1),
@@ -108,7 +123,7 @@ module dpd_sram_2p #(
       .A_BIST_BM(32'd0),
       .B_CLK(clk),
       .B_MEN(port_b_enable),
-      .B_WEN(1'b1),
+      .B_WEN(write_enable),
       .B_REN(1'b0),
       .B_ADDR(write_address),
       .B_DIN(write_word),
@@ -127,7 +142,10 @@ module dpd_sram_2p #(
   end
 
   // OUTPUT REGISTER
-  always_ff @(posedge clk) begin
+  // Port A changes its output only on a read and holds it until the next,
+  // so loading on the edge after each read gives the register the same
+  // value in every cycle as loading on every edge.
+  always_ff @(posedge pin_clk) begin
     rd_data <= read_word;
   end
 

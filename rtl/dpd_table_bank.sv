@@ -5,6 +5,7 @@ module dpd_table_bank #(
   input  logic clk,
   input  logic rst_n,
   input  logic mem_stop,
+  input  logic scan_en,
   input  logic scan_mode,
   input  logic pd_rd_en,
   input  logic [ADDR_W-1:0] pd_rd_addr,
@@ -58,7 +59,21 @@ module dpd_table_bank #(
   assign newest[2] = same_address[2] & ~same_address[1];
   assign newest[3] = same_address[3] & ~same_address[2] & ~same_address[1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // PIPELINE CLOCK
+  // Open from a request until its result has gone to the port B pins. A
+  // request forwards only from the three before it, and the clock has run
+  // without a gap since the oldest of them, so the results it takes have
+  // shifted on every edge.
+  logic pipeline_clk;
+
+  dpd_clock_gate u_gate (
+    .clk(clk),
+    .enable(upd_en | (|update_valid) | ~rst_n),
+    .test_enable(scan_en),
+    .gclk(pipeline_clk)
+  );
+
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       update_valid <= '0;
     end else begin
@@ -66,7 +81,7 @@ module dpd_table_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     update_address <= {update_address[2:1], upd_addr};
     update_delta <= {update_delta[2:1], upd_delta};
     forward <= {forward[2:1], newest};
@@ -85,7 +100,7 @@ module dpd_table_bank #(
   assign result[31:16] = saturated_sum(entry[31:16], update_delta[3][31:16]);
   assign result[15:0] = saturated_sum(entry[15:0], update_delta[3][15:0]);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (update_valid[3]) begin
       written[1] <= result;
     end
@@ -108,6 +123,7 @@ module dpd_table_bank #(
   ) u_sram (
     .clk(clk),
     .mem_stop(mem_stop),
+    .scan_en(scan_en),
     .scan_mode(scan_mode),
     .rd_en(read_enable),
     .rd_addr(read_address),
