@@ -260,6 +260,15 @@ sign-off command's extracted parasitics, because the sign-off tool's figures
 leave the memories out. It also gives the minimum and maximum insertion at
 typical and fast, which the chip needs to balance its tree.
 
+Leaf buffers are ``sg13g2_buf_8``, each driving at most 8 sinks. A gated
+register is clocked through its gate and the gate's own subtree, about
+0.9 ns later at slow than a register on the ungated branch, so the tree
+builder pads the ungated branch with delay buffers to the gated groups'
+arrival. With 96% of the registers gated, that branch holds 86 registers and
+the eight memory clock pins. Registers that the builder leaves partway along
+the padding are moved to a leaf net at the median arrival, and a gate whose
+group leads the ungated registers gets one buffer at its output.
+
 Clock gates (``sg13g2_slgcp_1`` behind ``dpd_clock_gate``, test enable on
 ``scan_en``, so every gate is open in scan shift) stop each unit's registers
 while the unit has nothing to do. Each enable opens on the cycle that starts

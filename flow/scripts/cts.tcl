@@ -37,10 +37,14 @@ detailed_placement
 
 # The kit's Liberty limits every net to a fanout of 8, clocks too, so each leaf buffer takes 8 sinks
 # at most. Buffers repeat every 200 um along the trunk from the south pin. The memories' clock pins
-# are sinks of the same tree as the flops.
+# are sinks of the same tree as the flops. Leaf buffers are sg13g2_buf_8: left to itself the tool
+# takes the root buffer for every leaf, and in release 1.1 the 333 sg13g2_buf_16 of the free branch
+# drew 8.6 mW of the 19.5 mW workload power. sg13g2_buf_4 leaves put the trial tree at 2.58 ns of
+# insertion at slow, too near the 2.7 ns limit.
 clock_tree_synthesis \
   -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_buffer sg13g2_buf_8 \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 100 \
@@ -228,6 +232,76 @@ for {set round 0} {$round < 3} {incr round} {
 }
 global_connect
 puts "$balance_buffers buffers balance the gated groups"
+
+# EARLY FREE REGISTERS
+# Almost every register is behind a clock gate, so the tree builder pads the short free branch with
+# delay buffers up to the gated groups' arrival, and it leaves a few free registers on nets partway
+# along that padding, up to 0.9 ns early. Each free register that leads the median of all registers by
+# more than 0.2 ns moves to the nearest free leaf net within 0.1 ns of that median that drives fewer
+# than 8 pins.
+global_route -congestion_iterations 30 -allow_congestion
+estimate_parasitics -global_routing
+set arrivals {}
+dict for {clock pins} [::clock_arrival::latencies] {
+  dict for {pin corners} $pins {
+    if {[dict exists $corners slow]} {
+      dict lappend arrivals $clock [list [dict get $corners slow] $pin]
+    }
+  }
+}
+set early_moved 0
+dict for {clock list} $arrivals {
+  set times [lsort -real [lmap item $list {lindex $item 0}]]
+  set median [lindex $times [expr {[llength $times] / 2}]]
+  set targets {}
+  set nets {}
+  foreach item $list {
+    lassign $item time pin
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend nets [[$iterm getNet] getName] $time
+  }
+  dict for {name times} $nets {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm GCLK] ne "NULL"} {
+      continue
+    }
+    set times [lsort -real $times]
+    set net_median [lindex $times [expr {[llength $times] / 2}]]
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    if {abs($net_median - $median) < 0.1e-9 && $loads < 8 && [tree_root $net] eq $clock} {
+      dict set targets $name [list $net [$driver getInst] $loads]
+    }
+  }
+  foreach item $list {
+    lassign $item time pin
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$median - $time < 0.2e-9 || [[$inst getMaster] isBlock] || [clock_gate_of $inst] ne ""} {
+      continue
+    }
+    set best ""
+    set best_distance 1e12
+    dict for {name target} $targets {
+      lassign $target net driver loads
+      set gap [distance $inst $driver]
+      if {$loads < 8 && $gap < $best_distance} {
+        set best $name
+        set best_distance $gap
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    puts [format "%s at %.3f ns against the median %.3f ns moves from %s to %s" [$inst getName] \
+      [expr {1e9 * $time}] [expr {1e9 * $median}] [[$iterm getNet] getName] $best]
+    $iterm disconnect
+    $iterm connect [lindex [dict get $targets $best] 0]
+    dict set targets $best [lreplace [dict get $targets $best] 2 2 [expr {[lindex [dict get $targets $best] 2] + 1}]]
+    incr early_moved
+  }
+}
+puts "$early_moved early free registers moved to a leaf net at the median"
 
 # TIMING AFTER THE TREE
 # Port budgets now count from the mean clock arrival, so the constraints are read again. The shift
