@@ -42,7 +42,7 @@ STAGE_SCRIPTS = flow/scripts/settings.tcl constraints/dpd_func.sdc constraints/d
 STAMP = python3 scripts/stage_stamp.py
 staged = $(STAMP) check $@ $^ || { $(1) && $(STAMP) write $@ $^; }
 
-.PHONY: test own-checks check-four-state check-clock-tree views check-liberty check-abutment check-abutment-drc check-abutment-density scan-sim spef handoff flow-env synth floorplan pdn place cts grt route final gds eco fill fill-timing signoff ci-flow check-floorplan \
+.PHONY: test power-cases own-checks check-four-state check-clock-tree views check-liberty check-abutment check-abutment-drc check-abutment-density scan-sim spef handoff flow-env synth floorplan pdn place cts grt route final gds eco fill fill-timing signoff ci-flow check-floorplan \
   check-floorplan-rejects early pin-order pin-file committed-views check-lef formal clean
 
 # SYNTHESIS
@@ -148,7 +148,7 @@ $(ECO_TIMING)/report.json: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	mkdir -p $(ECO_SPEF)
 	cp $(ECO_TIMING)/parasitics/*.spef $(ECO_SPEF)/
 
-$(BUILD)/7_eco.odb: $(BUILD)/6_final.odb flow/scripts/eco.tcl $(STAGE_SCRIPTS) | $(ECO_TIMING)/report.json
+$(BUILD)/7_eco.odb: $(BUILD)/6_final.odb flow/scripts/eco.tcl flow/scripts/port_reference.tcl $(STAGE_SCRIPTS) | $(ECO_TIMING)/report.json
 	$(call staged,ECO_SPEF_DIR=$(ECO_SPEF) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD)/logs/7_eco.log)
 
 $(BUILD)/7_eco.def $(BUILD)/7_eco.v $(BUILD)/7_eco.sdc: $(BUILD)/7_eco.odb
@@ -204,6 +204,20 @@ $(SIGNOFF_TIMING)/report.json: $(FINAL_ODB) $(FINAL_GDS)
 signoff: $(FINAL_ODB) $(FINAL_GDS) $(BUILD)/layout.png $(addprefix $(VIEWS)/,$(VIEW_FILES))
 	signoff run signoff/dpd.toml -D layout=$(FINAL_LAYOUT) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/logs/signoff.log
 	$(MAKE) own-checks
+	$(MAKE) power-cases
+	python3 scripts/power_parts.py --odb $(FINAL_ODB) --run build/signoff/dpd 2>&1 | tee $(BUILD)/logs/power_parts_pulse_train.log
+
+# POWER IN EACH CASE
+# The sign-off run measures the pulse train; idle and the older workload are measured alone, each with
+# its own configuration and output folder. power_parts.py splits each run's clock power by gate, unit
+# and kind, and gives the share of cycles that each gate is closed.
+POWER_CASES = idle workload
+power-cases: $(FINAL_ODB) $(FINAL_GDS)
+	for name in $(POWER_CASES); do \
+	  signoff run signoff/dpd_$$name.toml -D layout=$(FINAL_LAYOUT) -j $(THREADS) --only power --out $(BUILD)/power_$$name \
+	    2>&1 | tee $(BUILD)/logs/power_$$name.log; \
+	  python3 scripts/power_parts.py --odb $(FINAL_ODB) --run $(BUILD)/power_$$name 2>&1 | tee $(BUILD)/logs/power_parts_$$name.log; \
+	done
 
 # CHECKS
 check-floorplan: $(BUILD)/4_place.odb

@@ -327,13 +327,17 @@ works on estimates with 0.05 ns of setup and hold margin. The last round
 slow and fast, repairs to 0.1 ns of setup and 0.05 ns of hold, buffers any
 SRAM output above 57.6 fF (90% of its 64 fF limit, which the resizer does not
 repair on a net that a macro drives), and routes the changed nets and every
-clock net again. Its database, ``7_eco``, with its fill (``8_fill``) is the one signed off and handed
-off. Routing the clock nets again moves their arrivals by a few
-picoseconds, so hold is repaired once more on the extraction of the routed
-round (``flow/scripts/eco_hold.tcl``), in a session that loads the fast
-corner alone and reads the constraints after the extraction. The port
-budgets then count from the same reference register as sign-off's timing
-at fast, and only the nets that the repair changes are routed again.
+clock net again. Its database, ``7_eco``, with its fill (``8_fill``) is
+the one signed off and handed off. Routing the clock nets again moves their
+arrivals by a few picoseconds, so hold is repaired once more on the
+extraction of the routed round, and only the nets that this repair changes
+are routed again. The port budgets count from the register at the mean
+clock arrival, which a session with both corners picks for both, while
+sign-off picks one at each corner alone. A short session of the fast corner
+alone (``flow/scripts/port_reference.tcl``) names sign-off's register on
+the round's extraction, and the second repair's hold margin grows by the
+amount that the round's own register is later at fast (0.020 ns on the
+release 1.1 database, so 0.070 ns).
 
 Power grid
 ----------

@@ -143,11 +143,44 @@ dict for {corner scale} $::capacitance_scale {
 unset routed_text
 write_stage_report 7_eco_routed
 
+# PORT REFERENCE AT FAST
+# The port budgets count from the register at the mean clock arrival. This session holds both corners
+# and picks one register for both, while sign-off picks one at each corner alone; in release 1.1 the
+# round's register (u_regfile.adapt_en) reached the fast corner 19 ps later than sign-off's
+# (partial_sum[20]), so the fb_q paths that the round left at 0.05 ns came out at 0.042 ns. A session of
+# the fast corner alone names sign-off's register on this extraction, and the hold margin grows by the
+# amount that this session's register is later at fast.
+set round_odb $build/7_eco_reference.odb
+write_db $round_odb
+set reference_file $build/reports/7_eco_reference.txt
+exec env ODB=$round_odb SPEF=[file rootname $routed_spef]_fast.spef OUT=$reference_file \
+  openroad -no_init -exit -threads $::env(THREADS) flow/scripts/port_reference.tcl >@ stdout 2>@ stderr
+file delete $round_odb
+proc fast_arrival {clock pin} {
+  sta::worst_slack_cmd min
+  dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock fast
+}
+set hold_margin 0.05
+set channel [open $reference_file]
+foreach line [split [string trim [read $channel]] "\n"] {
+  lassign $line clock signoff_pin
+  foreach key [array names ::clock_arrival::chosen $clock,*] {
+    set own_pin [lindex [split $key ,] 1]
+    set other [get_pins [string map {[ \\[ ] \\]} $signoff_pin]]
+    set lead [expr {1e9 * ([fast_arrival $clock $::clock_arrival::chosen($key)] - [fast_arrival $clock $other])}]
+    puts [format "%s ports: this session's reference %s, sign-off's at fast %s, %.3f ns later here" \
+      $clock $own_pin $signoff_pin $lead]
+    set hold_margin [expr {max($hold_margin, 0.05 + $lead)}]
+  }
+}
+close $channel
+puts [format "second hold repair to %.3f ns" $hold_margin]
+
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin $hold_margin
 set moving {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -25,6 +25,9 @@ set channel_halo 15.0
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # LIBRARIES
+# A session loads both corners unless it names one.
+set corners {slow fast}
+
 proc load_libraries {} {
   global platform_dir
   read_lef $platform_dir/lef/sg13g2_tech.lef
@@ -32,12 +35,11 @@ proc load_libraries {} {
   foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
   }
-  define_corners slow fast
-  foreach lib $::env(SLOW_LIB_FILES) {
-    read_liberty -corner slow $lib
-  }
-  foreach lib $::env(FAST_LIB_FILES) {
-    read_liberty -corner fast $lib
+  define_corners {*}$::corners
+  foreach corner $::corners {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -57,7 +59,8 @@ proc set_corner_rc {} {
     if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line - command arguments]} {
       continue
     }
-    dict for {corner scale} $::capacitance_scale {
+    foreach corner $::corners {
+      set scale [dict get $::capacitance_scale $corner]
       set scaled {}
       set previous ""
       foreach word $arguments {
@@ -89,7 +92,8 @@ proc read_corner_spef {spef} {
   set channel [open $spef]
   set text [read $channel]
   close $channel
-  dict for {corner scale} $::capacitance_scale {
+  foreach corner $::corners {
+    set scale [dict get $::capacitance_scale $corner]
     set corner_spef [file rootname $spef]_$corner.spef
     if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled] != 1} {
       utl::error FLW 4 "$spef has no capacitance unit of 1 PF"
