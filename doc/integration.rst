@@ -147,23 +147,24 @@ Clocks
      - place
      - func
      - shift
-     - input load slow / typical / fast (run 5 views)
+     - input load slow / typical / fast (committed views)
    * - ``core_clk``
      - south, Metal4, x = 1,013.28 um
      - 8.68 ns
      - 40 ns
-     - 116.6 / 109.8 / 103.5 fF
+     - 111.8 / 105.6 / 99.8 fF
    * - ``ring_clk``
      - south, Metal4, x = 1,016.16 um
      - 50 ns
      - 40 ns
-     - 104.7 / 99.2 / 94.2 fF
+     - 137.0 / 128.0 / 119.5 fF
 
-The input load is the pin's wire, an antenna diode and two
-``sg13g2_buf_16`` behind it, the root buffer of the tree and a delay buffer
-(run 5 database). The block's constraints drive each clock pin from
-``sg13g2_buf_4``, and run 5 met the clock-pin slew limit of 150 ps at
-typical inside the block with 84.6 ps.
+The input load is the pin's wire, an antenna diode and the first
+``sg13g2_buf_16`` of the tree (working build of ``4c5d800``; release 1.1 had
+116.6 / 109.8 / 103.5 fF on ``core_clk`` and 104.7 / 99.2 / 94.2 fF on
+``ring_clk``). The block's constraints drive each clock pin from
+``sg13g2_buf_4``, and that build met the clock-pin slew limit of 150 ps at
+typical inside the block with 88.2 ps.
 
 ``core_clk`` and ``ring_clk`` are asynchronous in functional operation.
 Every path between them is a synchronized crossing bounded inside the
@@ -192,62 +193,63 @@ limits are 2.7 ns of insertion and 0.6 ns of skew at slow.
      - sinks skew
    * - ``core_clk``
      - slow
-     - 1.612 ns
-     - 1.943 ns
-     - 1.833 ns
-     - 2.160 ns
-     - 0.328 ns (own checks of 1.1; 0.327 ns at 1.0)
+     - 1.836 ns
+     - 2.104 ns
+     - 2.049 ns
+     - 2.317 ns
+     - 0.268 ns
    * - ``core_clk``
      - typical
-     - 1.043 ns
-     - 1.259 ns
-     - 1.170 ns
-     - 1.381 ns
-     - 0.211 ns
+     - 1.176 ns
+     - 1.347 ns
+     - 1.297 ns
+     - 1.468 ns
+     - 0.171 ns
    * - ``core_clk``
      - fast
-     - 0.735 ns
-     - 0.893 ns
-     - 0.802 ns
-     - 0.960 ns
-     - 0.157 ns
+     - 0.820 ns
+     - 0.943 ns
+     - 0.887 ns
+     - 1.009 ns
+     - 0.122 ns
    * - ``ring_clk``
      - slow
-     - 1.010 ns
-     - 1.063 ns
-     - 1.224 ns
-     - 1.270 ns
-     - 0.046 ns
+     - 0.976 ns
+     - 1.083 ns
+     - 1.230 ns
+     - 1.327 ns
+     - 0.097 ns
    * - ``ring_clk``
      - typical
-     - 0.650 ns
-     - 0.703 ns
-     - 0.773 ns
-     - 0.821 ns
-     - 0.048 ns
+     - 0.634 ns
+     - 0.714 ns
+     - 0.776 ns
+     - 0.850 ns
+     - 0.073 ns
    * - ``ring_clk``
      - fast
-     - 0.457 ns
-     - 0.495 ns
-     - 0.524 ns
-     - 0.561 ns
-     - 0.037 ns
+     - 0.450 ns
+     - 0.500 ns
+     - 0.527 ns
+     - 0.574 ns
+     - 0.047 ns
 
 The arc figures are the ``min_clock_tree_path`` and ``max_clock_tree_path``
-arcs that ``write_timing_model`` gives each clock pin in the run 5 views,
-on the extracted parasitics, without derates and with an ideal edge at the
-pin. The sink figures are the minimum and maximum over every register and
-memory clock pin (5,124 on ``core_clk``, 8 of them on SRAMs, and 929 on
-``ring_clk``), from ``make check-clock-tree`` on the command's SPEF without
-derates (own checks at ``e6905f1``). They take the edge that the
-constraints' ``sg13g2_buf_4`` gives the pin and count from the pin, so they
-lie 0.07 ns (fast) to 0.22 ns (slow) above the arcs.
+arcs that ``write_timing_model`` gives each clock pin in the committed
+views, on the extracted parasitics, without derates and with an ideal edge
+at the pin. The sink figures are the minimum and maximum over every
+register and memory clock pin (5,137 on ``core_clk``, 8 of them on SRAMs,
+and 929 on ``ring_clk``), from ``make check-clock-tree`` on the command's
+SPEF without derates. They take the edge that the constraints'
+``sg13g2_buf_4`` gives the pin and count from the pin, so they lie above
+the arcs. Both come from the working build of commit ``4c5d800``, whose
+gated registers sit behind a clock gate and its subtree, so the tree is
+about 0.2 ns longer than release 1.1's (1.833 to 2.160 ns at slow).
 
-The sign-off command, with the constraints' driver at the pin, put the
-mean clock arrival at the registers at 1.983, 1.270 and 0.875 ns for
-``core_clk`` and 1.254, 0.803 and 0.543 ns for ``ring_clk`` at slow,
-typical and fast (run 5), equal to the sinks' mean above. The
-port budgets below count from that mean.
+The mean clock arrival at the registers and memories is 2.188, 1.388 and
+0.946 ns for ``core_clk`` and 1.301, 0.831 and 0.561 ns for ``ring_clk`` at
+slow, typical and fast (``make check-clock-tree``, same build). The port
+budgets below count from the register nearest that mean.
 
 Resets
 ------
@@ -362,37 +364,74 @@ The alternation breaks at the seam. The last VDD strap of one instance
 coordinates) are 26.88 um apart, with no VSS strap between them. The chip's
 TopMetal2 grid connects to the straps by TopVia2 anywhere along them.
 
+Power depends on what the block is doing. We give it for three cases at
+typical, each measured by the sign-off command's ``power`` check on the
+final netlist with extracted parasitics. The pulse train is the operating
+peak: 1,024-sample pulses with adaptation and droop, each started at the
+shortest interval that the update budget allows (2,447 cycles apart),
+measured over four intervals. Idle is the block loaded and configured with
+both clocks running and no pulse or ring frame. The older workload is
+mostly ring traffic loading the memories.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - case, typical
+     - one instance
+     - row of four
+     - current per rail, one instance
+     - current per rail, row of four
+   * - pulse train
+     - 36.79 mW
+     - 147.1 mW
+     - 30.65 mA
+     - 122.6 mA
+   * - idle
+     - 3.87 mW
+     - 15.5 mW
+     - 3.23 mA
+     - 12.9 mA
+   * - older workload
+     - 6.07 mW
+     - 24.3 mW
+     - 5.06 mA
+     - 20.2 mA
+
+The currents are the power over 1.2 V, the same on VDD and on VSS. The row
+figures are four times one instance's. All four instances of a row run the
+same pulse schedule, so the pulse train is the row's peak. These figures
+come from the working build of commit ``4c5d800`` (``runs/power.rst``),
+which has not yet passed a whole sign-off run; release 1.1's database drew
+50.46 mW in the pulse train, 17.66 mW at idle and 19.48 mW on the older
+workload.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 30 20
 
-   * - current and drop on the workload, typical
+   * - drop at the pulse train's power, typical
      - value
      - source
-   * - current per rail, one instance
-     - 16.23 mA on VDD and on VSS
-     - release 1.1
-   * - current per rail, row of four
-     - 64.9 mA
-     - 4 x release 1.1
-   * - current per VDD strap
+   * - static drop, VDD
+     - 0.403 mV (0.034%)
+     - ``4c5d800`` build
+   * - static drop, VSS
+     - 0.205 mV (0.017%)
+     - ``4c5d800`` build
+   * - current per VDD strap, older workload
      - 0.10 to 0.53 mA
      - run 5
-   * - current per VSS strap
+   * - current per VSS strap, older workload
      - 0.11 to 0.56 mA
      - run 5
-   * - static drop, VDD
-     - 0.318 mV (0.027%)
-     - release 1.1
-   * - static drop, VSS
-     - 0.238 mV (0.020%)
-     - release 1.1
    * - block's share of the drop limit
      - 1.5% (18 mV) of the specification's 3% per rail
      - specification
 
-The strap currents are run 5's, on the release 1.0 database; release
-1.1's power is 0.25% higher, and they were not summed again. They are summed over the TopVia1 cuts of each strap in the
+The strap currents are run 5's, on the release 1.0 database at 19.4 mW,
+and were not summed again at the pulse train's power; scaled by the power
+they would be about 1.9 times higher, an estimate. They are summed over the TopVia1 cuts of each strap in the
 command's IR solution. That solution holds each strap at the supply over
 its whole length, so the drop along TopMetal1 between the chip's TopVia2
 cuts belongs to the chip's half of the limit, with its TopMetal2 grid. The

@@ -91,3 +91,46 @@ is among them. This stays open.
 
 The 17 ps of setup that the first round lost in release 1.0 was not traced
 here; the functional setup after this round is +0.502 ns, as at 1.0.
+
+The port reference at fast
+--------------------------
+
+Two ways were tried on the release 1.1 database, each in a scratch build.
+
+A separate session of the fast corner alone for the whole second repair
+(load the round's database, extract, read the constraints, repair, route
+the changed nets): on the release 1.1 ``7_eco`` without its fill cells it
+named sign-off's register and found the fb_q paths at +0.042 ns, as
+sign-off does, and its repair reported +0.052 ns. The routed result,
+extracted and timed with ``scan_en`` free, then had a shift path at
+-0.003 ns:
+
+::
+
+    Startpoint: u_core.u_adapt.fraction[15]$_DFF_P_
+    Endpoint: u_core.u_mem_access.bank_address[6]$_DFFE_PP_ (SCD)
+       0.6568   clock network delay (propagated), launch
+       0.8432   clock network delay (propagated), capture
+      -0.0029   slack (VIOLATED)
+
+On the release 1.1 database the same path has clock network delays of
+0.8246 and 0.9438 ns and +0.0645 ns slack. The clock arrivals moved by up to
+0.17 ns although the session changed no clock net; the detailed router of
+a fresh session read 533,993 guides, one set for every net, and we take it
+that it touched wires beyond the ten nets that were meant. That way was
+dropped without tracing it further.
+
+The round now stays in one session, as in release 1.1, and only learns
+sign-off's register from a short session of the fast corner alone
+(``port_reference.tcl``). On the release 1.1 database, with the round's
+extraction of it:
+
+::
+
+    core_clk ports: this session's reference u_regfile.adapt_en$_DFFE_PN0P_/CLK, sign-off's at fast u_core.u_adapt.u_step_even.component[1].partial_sum[20]$_DFF_P_/CLK, 0.020 ns later here
+    ring_clk ports: this session's reference u_bridge.u_mem_queue.storage[0][0]$_DFFE_PP_/CLK, sign-off's at fast u_bridge.u_mem_queue.storage[2][22]$_DFFE_PP_/CLK, -0.002 ns later here
+    second hold repair to 0.070 ns
+
+So the second repair runs to 0.070 ns, and the fb_q paths that reach
+0.070 ns in the round reach 0.050 ns against sign-off's register. The
+figures of the first release built this way are in ``runs/power.rst``.

@@ -270,10 +270,39 @@ beside this file.
      -
      - TM2.c (pending)
      - 916,787
+   * - release 1.1 database, power in three cases
+     - ``95d15e3`` cases in a copy of the ``ef22874`` checkout
+     - ``--only power``: pulse train 50.455 mW, idle 17.663 mW, older
+       workload 19.480 mW
+     - +0.502
+     - 0
+     - +0.042
+     -
+     -
+     - 916,787
+   * - clock tree trials A to M
+     - scratch copies of ``cts.tcl``
+     - clock tree with a global route (``clock_tree_power.rst``)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - gated RTL, buf_8 leaves, ECO to sign-off's port reference, fill
+     - ``4c5d800``, working build
+     - ``8_fill``; the command's timing, power and IR, and every own
+       check, pass; power 36.785 / 3.871 / 6.075 mW; no whole run
+     - +0.636
+     - 0
+     - +0.052
+     - 0
+     - not run
+     - 904,631 (flow report; 915,960 for release 1.1)
 
 The flow's own figures (first route, rebuild) come from its estimate of the
 extracted parasitics; the sign-off figures from the command's own
-extraction. The layout picture ``layout.png`` is of the release 1.1 database
+extraction. The layout picture ``layout.png`` is of the working build of ``4c5d800``
 (``8_fill``), with fill hidden. Records: ``synth_time_bins.rst``, ``signoff_run1.rst``,
 ``signoff_run2.rst``, ``signoff_run3.rst``, and ``own_checks.rst`` for the
 project's own checks on the signed-off database, ``eco_trial.rst``,
@@ -284,5 +313,7 @@ rounds on the command's parasitics, ``exceptions.rst`` for what the timing
 exceptions cover, ``release.rst`` for sign-off run 5 and the release 1.0
 run, ``eco_hold.rst`` for the ECO round's second hold repair, ``fill.rst``
 for the fill stage, timing with fill and density, ``release_1_1.rst`` for
-release 1.1, and ``mutant_survivors.rst`` for the mutants that survived run 3, the
+release 1.1, ``power.rst`` for power in the three cases before and after
+the clock gating, ``clock_tree_power.rst`` for the clock tree trials, and
+``mutant_survivors.rst`` for the mutants that survived run 3, the
 RTL assertions before reset and the core reset's RESET window.

@@ -156,6 +156,11 @@ def main():
     for (unit, kind), (count, watts) in sorted(by_unit.items(), key=lambda item: -item[1][1])[:args.top]:
         print(f"  {unit:45s} {kind:9s} {count:6d} {1e3 * watts:8.3f} mW")
 
+    # HOLD BUFFERS
+    # repair_timing names the delay cells it inserts for hold hold1, hold2 and so on.
+    hold = [watts for name, watts in power.items() if re.fullmatch(r"hold\d+", name)]
+    print(f"hold buffers: {len(hold)} cells, {1e3 * sum(hold):.3f} mW")
+
     # GATES
     gated = sum(count for root, count in registers.items() if root not in CLOCKS)
     print(f"registers behind a clock gate: {gated} of {sum(registers.values())} "

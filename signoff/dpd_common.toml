@@ -143,7 +143,7 @@ needs = ["build/dpd/8_fill.gds"]
 name = "scan_chain_skip"
 build = "python3 tests/faults/scan_chain_skip.py build/dpd/8_fill.v"
 command = "python3 scripts/scan_shift_sim.py --odb build/dpd/8_fill.odb --netlist build/dpd/8_fill.v --work build/dpd/scan_sim --jobs 4"
-says = "emerges after 730 edges, FAIL"
+says = "emerges after 731 edges, FAIL"
 needs = ["build/dpd/8_fill.odb", "build/dpd/8_fill.v"]
 
 [[fault]]
