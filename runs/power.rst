@@ -349,3 +349,12 @@ subtree; the port arcs follow the new tree and ECO round; ``core_clk``'s
 pin capacitance falls from 0.1166 to 0.1118 pF at slow and ``ring_clk``'s
 rises; the area falls from 2,414,110.75 to 2,414,004.75 um2. The Liberty
 check against flat extracted timing passed with 0.8 ps worst.
+
+A whole sign-off run on this build (``signoff run signoff/dpd.toml -D
+layout=8_fill -j 7``, without ``--record``) was started at the end of this
+work and had not ended when the record was written. By then 24 checks had
+passed: rebuilt, lock, design, size, structure, bench, antenna, placement,
+crossings, equiv, grid, parasitics, electrical, slack, coverage, corners,
+macros, constrained, clocks, exceptions, sdc, power, gatesim and lvs. Its
+drc, routing, ir, rtl, mutants, faults, goals and record had no verdict yet,
+so they are not counted here.
