@@ -42,7 +42,7 @@ STAGE_SCRIPTS = flow/scripts/settings.tcl constraints/dpd_func.sdc constraints/d
 STAMP = python3 scripts/stage_stamp.py
 staged = $(STAMP) check $@ $^ || { $(1) && $(STAMP) write $@ $^; }
 
-.PHONY: test power-cases own-checks check-four-state check-clock-tree views check-liberty check-abutment check-abutment-drc check-abutment-density scan-sim spef handoff flow-env synth floorplan pdn place cts grt route final gds eco fill fill-timing signoff ci-flow check-floorplan \
+.PHONY: test power-cases strap-currents own-checks check-four-state check-clock-tree views check-liberty check-abutment check-abutment-drc check-abutment-density scan-sim spef handoff flow-env synth floorplan pdn place cts grt route final gds eco fill fill-timing signoff ci-flow check-floorplan \
   check-floorplan-rejects early pin-order pin-file committed-views check-lef formal clean
 
 # SYNTHESIS
@@ -206,6 +206,11 @@ signoff: $(FINAL_ODB) $(FINAL_GDS) $(BUILD)/layout.png $(addprefix $(VIEWS)/,$(V
 	$(MAKE) own-checks
 	$(MAKE) power-cases
 	python3 scripts/power_parts.py --odb $(FINAL_ODB) --run build/signoff/dpd 2>&1 | tee $(BUILD)/logs/power_parts_pulse_train.log
+	$(MAKE) strap-currents
+
+# The current in each TopMetal1 strap at the pulse train's power, from the whole run's IR solution.
+strap-currents:
+	python3 scripts/strap_currents.py --run build/signoff/dpd 2>&1 | tee $(BUILD)/logs/strap_currents.log
 
 # POWER IN EACH CASE
 # The sign-off run measures the pulse train; idle and the older workload are measured alone, each with
@@ -351,10 +356,11 @@ formal:
 	done; exit $$failed
 
 # TEST
-# What CI runs: the model's tests, the bench with coverage and mutants, and the flow through placement.
+# What CI runs: the model's tests and the strap current script's, the bench with coverage and mutants,
+# and the flow through placement.
 test:
 	mkdir -p $(BUILD)/logs
-	python3 -m pytest -q tests/test_model.py
+	python3 -m pytest -q tests/test_model.py tests/test_strap_currents.py
 	signoff run signoff/dpd.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/ci/function
 	$(MAKE) ci-flow
 	$(MAKE) check-four-state FINAL_NETLIST=$(BUILD)/1_synth.v
