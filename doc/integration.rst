@@ -35,7 +35,18 @@ again on ``8_fill``. Where a figure moved, the table or text below gives
 the release 1.1 value and names ``release 1.1`` (the command's report of
 that run) or ``own checks of 1.1``; every figure still credited to run 5 or
 to ``e6905f1`` was measured equal in release 1.1, apart from the strap
-currents, which were not summed again (see Power).
+currents, which were not summed again then.
+
+Release 1.2 (README) stops each unit's clock while it is idle, keeps the
+memories' enables low between accesses, builds the clock tree with
+``sg13g2_buf_8`` leaves and repairs hold in the ECO round against
+sign-off's port reference; pins, outline and function are unchanged. Its
+whole run, its own checks and ``make power-cases`` measured the database
+again. The clock, power, supply, abutment, Liberty and scan figures below
+name ``release 1.2`` (the command's report of that run) or ``own checks of
+1.2``. Figures still credited to run 5, ``e6905f1`` or release 1.1 are
+those of the pins, the straps, the outline, the fill and the seam density,
+which the release 1.2 run did not measure again where no table says so.
 
 The row
 -------
@@ -107,23 +118,23 @@ The block checks a pair of instances, not the row of four:
      - result
      - source
    * - timing bus across the edge, setup, slow
-     - +4.913 ns
-     - own checks at ``e6905f1``
+     - +4.864 ns
+     - own checks of 1.2
    * - timing bus across the edge, hold, fast
-     - +0.803 ns
-     - own checks at ``e6905f1``
+     - +0.617 ns
+     - own checks of 1.2
    * - ring data across the edge, hold, fast
-     - +0.785 ns
-     - own checks at ``e6905f1``
+     - +0.728 ns
+     - own checks of 1.2
    * - ring frame across the edge, hold, fast
-     - +0.828 ns
-     - own checks at ``e6905f1``
+     - +0.751 ns
+     - own checks of 1.2
    * - seam DRC of two GDS copies (kit deck)
      - no marker that one copy alone lacks
-     - own checks at ``e6905f1``
+     - own checks of 1.2
 
-The abutment timing is taken from the committed Liberty views (run 5
-views) with equal latency at both instances' clock pins and 5% derates. A
+The abutment timing is taken from the committed Liberty views (release 1.2)
+with equal latency at both instances' clock pins and 5% derates. A
 chip skew between neighbouring clock pins, the eastern one later, comes off
 these hold figures.
 
@@ -160,10 +171,10 @@ Clocks
      - 137.0 / 128.0 / 119.5 fF
 
 The input load is the pin's wire, an antenna diode and the first
-``sg13g2_buf_16`` of the tree (working build of ``4c5d800``; release 1.1 had
+``sg13g2_buf_16`` of the tree (release 1.2; release 1.1 had
 116.6 / 109.8 / 103.5 fF on ``core_clk`` and 104.7 / 99.2 / 94.2 fF on
 ``ring_clk``). The block's constraints drive each clock pin from
-``sg13g2_buf_4``, and that build met the clock-pin slew limit of 150 ps at
+``sg13g2_buf_4``, and release 1.2 met the clock-pin slew limit of 150 ps at
 typical inside the block with 88.2 ps.
 
 ``core_clk`` and ``ring_clk`` are asynchronous in functional operation.
@@ -242,7 +253,7 @@ register and memory clock pin (5,137 on ``core_clk``, 8 of them on SRAMs,
 and 929 on ``ring_clk``), from ``make check-clock-tree`` on the command's
 SPEF without derates. They take the edge that the constraints'
 ``sg13g2_buf_4`` gives the pin and count from the pin, so they lie above
-the arcs. Both come from the working build of commit ``4c5d800``, whose
+the arcs. Both come from release 1.2 (its own checks and views), whose
 gated registers sit behind a clock gate and its subtree, so the tree is
 about 0.2 ns longer than release 1.1's (1.833 to 2.160 ns at slow).
 
@@ -295,21 +306,21 @@ Scan
    * - chains
      - ports
      - clock
-     - flops in each (own checks at ``e6905f1``)
+     - flops in each (own checks of 1.2)
    * - 0 to 5
      - ``scan_in[5:0]``, ``scan_out[5:0]``
      - ``core_clk``
-     - 731
+     - 733, but 732 in chain 3
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``core_clk``
-     - 730
+     - 732
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``ring_clk``
      - 929
 
-The eight chains hold all 6,045 registers of the block, and each stays in
+The eight chains hold all 6,058 registers of the block, and each stays in
 one clock domain. Shift runs at 25 MHz on both clocks with ``scan_en`` and
 ``scan_mode`` at 1 and both resets high. ``scan_en`` selects the scan input
 of every flop and enables every clock gate, so all gated clocks run during
@@ -318,9 +329,9 @@ memory enables off. In functional operation both are 0. The longest chain
 needs 929 shift cycles, 37.16 us at 25 MHz.
 
 In shift every scan port has a budget of 16 ns in and out against its
-chain's clock. Release 1.1 timed shift with +1.026 ns setup at slow and
-+0.042 ns hold at fast, and the scan shift simulation of the netlist
-passed a pattern through all eight chains (own checks at ``e6905f1``). The
+chain's clock. Release 1.2 timed shift with +1.175 ns setup at slow and
++0.052 ns hold at fast, and the scan shift simulation of the netlist
+passed a pattern through all eight chains (own checks of 1.2). The
 chain order is in the netlist. The SRAMs are on no chain, their enables
 are held off in ``scan_mode``, and their BIST pins are tied inactive inside
 the block, so the chip's scan does not test them.
@@ -401,8 +412,9 @@ mostly ring traffic loading the memories.
 The currents are the power over 1.2 V, the same on VDD and on VSS. The row
 figures are four times one instance's. All four instances of a row run the
 same pulse schedule, so the pulse train is the row's peak. These figures
-come from the working build of commit ``4c5d800`` (``runs/power.rst``),
-which has not yet passed a whole sign-off run; release 1.1's database drew
+come from release 1.2: the pulse train from its whole run, idle and the
+older workload from ``make power-cases`` on the same database
+(``runs/release_1_2.rst``); release 1.1's database drew
 50.46 mW in the pulse train, 17.66 mW at idle and 19.48 mW on the older
 workload.
 
@@ -415,24 +427,25 @@ workload.
      - source
    * - static drop, VDD
      - 0.403 mV (0.034%)
-     - ``4c5d800`` build
+     - release 1.2
    * - static drop, VSS
      - 0.205 mV (0.017%)
-     - ``4c5d800`` build
-   * - current per VDD strap, older workload
-     - 0.10 to 0.53 mA
-     - run 5
-   * - current per VSS strap, older workload
-     - 0.11 to 0.56 mA
-     - run 5
+     - release 1.2
+   * - current per VDD strap, pulse train
+     - 0.183 to 1.078 mA over 49 straps, 30.61 mA in all
+     - release 1.2
+   * - current per VSS strap, pulse train
+     - 0.219 to 1.077 mA over 48 straps, 30.61 mA in all
+     - release 1.2
    * - block's share of the drop limit
      - 1.5% (18 mV) of the specification's 3% per rail
      - specification
 
-The strap currents are run 5's, on the release 1.0 database at 19.4 mW,
-and were not summed again at the pulse train's power; scaled by the power
-they would be about 1.9 times higher, an estimate. They are summed over the TopVia1 cuts of each strap in the
-command's IR solution. That solution holds each strap at the supply over
+The strap currents are release 1.2's, at the pulse train's 36.78 mW
+(``make strap-currents`` on the whole run's IR solution). They are summed
+over the TopVia1 cuts of each strap in the command's IR solution, and their
+sum on each rail is within 0.2% of the power over 1.2 V. The outermost
+straps carry the least (x = 13.44 um on VDD, 33.44 um on VSS). That solution holds each strap at the supply over
 its whole length, so the drop along TopMetal1 between the chip's TopVia2
 cuts belongs to the chip's half of the limit, with its TopMetal2 grid. The
 specification, section Power grid, gives the split.
@@ -469,9 +482,10 @@ Metal1 to Metal5 fill in the database and the GDS, Activ and GatPoly fill in
 the GDS where no cell stands, and fill squares on TopMetal1 between the
 straps. Every whole sign-off run judges the block alone against the kit's
 density deck. The block-alone figures are the fill stage's report of the
-release 1.1 database, counted as the deck counts (TopMetal1 measured the
-same way on the database before fill, which the stage leaves unchanged
-there); the seam figures are the own check's on the same database. The own check ``make check-abutment-density`` runs the same
+release 1.2 database, counted as the deck counts (TopMetal1 is release
+1.1's, measured the same way on the database before fill, and not measured
+again); the seam figures are the own check's on the release 1.2 database.
+The whole run of release 1.2 passed every density rule but TM2.c. The own check ``make check-abutment-density`` runs the same
 deck on two abutted copies and measures each layer in the deck's 800 um
 windows that straddle the seam.
 
@@ -486,42 +500,42 @@ windows that straddle the seam.
      - source
    * - Activ
      - 35% to 55% / 25% to 65%
-     - 38.63%
-     - 38.62% to 40.21%
+     - 38.54%
+     - 38.53% to 40.19%
      - fill stage; own checks
    * - GatPoly
      - at least 15% / none
-     - 23.98%
-     - 23.98% to 26.71%
+     - 24.03%
+     - 24.58% to 27.09%
      - fill stage; own checks
    * - Metal1
      - 35% to 60% / 25% to 75%
-     - 39.71%
-     - 39.97% to 41.71%
+     - 39.69%
+     - 39.91% to 41.75%
      - fill stage; own checks
    * - Metal2
      - 35% to 60% / 25% to 75%
-     - 37.26%
-     - 38.00% to 41.96%
+     - 37.30%
+     - 38.61% to 42.43%
      - fill stage; own checks
    * - Metal3
      - 35% to 60% / 25% to 75%
-     - 38.72%
-     - 39.60% to 43.32%
+     - 38.77%
+     - 40.24% to 43.91%
      - fill stage; own checks
    * - Metal4
      - 35% to 60% / 25% to 75%
-     - 48.82%
-     - 47.56% to 53.97%
+     - 48.57%
+     - 48.00% to 53.73%
      - fill stage; own checks
    * - Metal5
      - 35% to 60% / 25% to 75%
-     - 41.52%
-     - 43.16% to 50.70%
+     - 41.10%
+     - 43.43% to 50.97%
      - fill stage; own checks
    * - TopMetal1
      - 25% to 70% / none
-     - 56.92%
+     - 56.92% (release 1.1)
      - 55.94% to 57.16%
      - fill stage; own checks
    * - TopMetal2
@@ -638,7 +652,7 @@ Timing views
 ------------
 
 Each Liberty view is written by ``write_timing_model`` from the signed-off
-database (``8_fill`` in release 1.1), with the command's extracted parasitics of its corner and the
+database (``8_fill`` in release 1.2), with the command's extracted parasitics of its corner and the
 functional constraints, leaving out the driving cell at the inputs, which
 the tool would count into every arc. A view holds, for every port bit:
 
@@ -648,8 +662,8 @@ the tool would count into every arc. A view holds, for every port bit:
 - on each clock pin, the earliest and latest clock arrival inside the block.
 
 Each view has 181 port arcs. Compared with flat timing of the extracted
-layout, the worst difference over 478 port figures is 1.0 ps at slow,
-typical and fast (own checks at ``e6905f1``). The abstract, the three
+layout, the worst difference over 478 port figures is 0.8 ps at slow and
+typical and 0.7 ps at fast (own checks of 1.2). The abstract, the three
 views and the pin order are committed in ``views/``, each naming its
 generator and the commit it was built at, and every whole sign-off run
 compares them with its rebuild. Release 1.1's views equal release 1.0's
@@ -658,11 +672,16 @@ attribute (2,412,485 to 2,414,110.75) and ``core_clk``'s earliest falling
 clock-tree arc, 0.08 to 0.19 ps earlier (fast to slow); the abstract and
 the pin order are otherwise unchanged. Fill is in no view: the abstract
 already blocks Metal1 to Metal5, and neither extraction counts fill.
+Release 1.2's abstract and pin order equal 1.1's but for their first line.
+Its Liberty views' clock-tree arcs are about 0.2 ns longer at slow, since
+the gated registers sit behind a clock gate and its subtree; the port arcs
+follow the new tree and ECO round, ``core_clk``'s pin capacitance falls
+from 0.1166 to 0.1118 pF at slow, and the area attribute is 2,414,004.75.
 
 The views leave out:
 
-- paths inside the block, which release 1.1 timed (setup +0.502 ns at
-  slow, hold +0.042 ns at fast, functional mode);
+- paths inside the block, which release 1.2 timed (setup +0.636 ns at
+  slow, hold +0.052 ns at fast, functional mode);
 - derates, so the chip's own OCV derates apply to the arcs;
 - the input edge, since the arcs are taken with an ideal transition at the
   pin;
@@ -679,61 +698,63 @@ command's SPEF at each corner and the SDC of ``func`` and ``shift`` at each
 corner as the command timed them, which stand in for the views with the
 netlist.
 
-Power on the workload
----------------------
+Power by group
+--------------
 
-The workload is the bench's sustained run: reset, a 1,024-sample waveform
-and the gain table loaded over the ring, four back-to-back 1,024-sample
-pulses with adaptation and droop, and read-back. Power is taken on the
-netlist of the run 5 database with extracted parasitics, in the functional
-mode at typical, 1.2 V and 25 C.
+Each case at typical, 1.2 V and 25 C, in the functional mode, on the
+release 1.2 netlist with extracted parasitics: the pulse train from the
+whole run, idle and the older workload from ``make power-cases`` on the
+same database (``runs/release_1_2.rst``). The groups are the command's.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 30 20
+   :widths: 28 12 12 12 12 12 12
 
-   * - figure, one instance
-     - value
-     - source
-   * - total
-     - 19.48 mW
-     - release 1.1
-   * - internal, switching, leakage
-     - 15.49, 3.92, 0.063 mW
-     - release 1.1
-   * - clock network, registers, logic, SRAMs
-     - 9.56, 7.60, 0.91, 1.41 mW
-     - release 1.1
-   * - workload length, energy
-     - 1,052 us, 20.5 uJ
-     - release 1.1
-   * - row of four
-     - 77.9 mW
-     - 4 x release 1.1
+   * - case, one instance, mW
+     - total
+     - clock
+     - sequential
+     - combinational
+     - macro
+     - leakage
+   * - pulse train
+     - 36.785
+     - 8.828
+     - 10.748
+     - 7.589
+     - 9.619
+     - 0.063
+   * - idle
+     - 3.871
+     - 2.894
+     - 0.717
+     - 0.259
+     - 0.001
+     - 0.063
+   * - older workload
+     - 6.075
+     - 3.467
+     - 1.616
+     - 0.892
+     - 0.100
+     - 0.063
 
-This is an average over the whole run, most of which is ring traffic. From
-the bench figures, the four pulses and their updates take about 9,000 core
-cycles (78 us) of the 1,052 us, so the power during a pulse train is higher
-than this average and is not measured. Glitch power is left out, since the
-activity comes from a simulation without cell delays.
+At idle the largest part is the free clock branch's 111 tree buffers,
+2.65 mW (``runs/power.rst``). Glitch power is left out, since the activity
+comes from a simulation without cell delays.
 
 Open items
 ----------
 
-- Hold slack at fast is +0.042 ns in both modes (release 1.1), on
-  ``fb_q`` port paths, below the ECO round's 0.05 ns margin: the round
-  times port paths at fast against another reference register than
-  sign-off's, 19 ps later (record ``eco_hold.rst`` in ``runs/``).
 - Capture cycles (``scan_mode`` 1, ``scan_en`` 0) and changes of
   ``scan_en`` and ``scan_mode`` are timed in no mode.
 - A core reset shorter than the window that the interface specification
   gives (section Resets) may or may not be answered RESET, so the ring host
   should hold ``core_rst_n`` low for at least that long.
-- Power is given only as an average over the workload. Power during a
-  pulse train alone is not measured.
 - Fill is counted by neither extraction, so sign-off slack leaves out the
   fill's floating capacitance; with the fill tied to ground, setup at slow
-  falls from +0.502 ns to +0.206 ns (record ``fill.rst``).
+  falls from +0.636 ns to +0.229 ns on release 1.2's database (records
+  ``release_1_2.rst`` and ``fill.rst``).
 - TopMetal2 density (TM2.c) fails for the block alone, which draws nothing
   on the chip's layer; it is judged at the chip.
 - The four-instance row, the chip's clock tree and an LVS of the abutted

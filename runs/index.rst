@@ -299,11 +299,32 @@ beside this file.
      - 0
      - not run
      - 904,631 (flow report; 915,960 for release 1.1)
+   * - release 1.2: ``make signoff SIGNOFF_FLAGS=--record``
+     - ``db01e63``, clean checkout, empty build folder
+     - flow 74 minutes (8 threads), sign-off and own checks 91 minutes:
+       SIGNOFF OPEN, 30 passed, TM2.c alone (pending, 'tool:'); every own
+       check passed; power 36.785 / 3.871 / 6.075 mW
+     - +0.636
+     - 0
+     - +0.052
+     - 0
+     - TM2.c (pending)
+     - 905,279
+   * - release 1.2: ``signoff run --release``
+     - ``db01e63``, same checkout and database
+     - SIGNOFF FAIL: 31 passed, failed drc on TM2.c alone (pending, not
+       allowed under the release bars); record 25 of 25; 43 minutes
+     - +0.636
+     - 0
+     - +0.052
+     -
+     - TM2.c (pending)
+     - 905,279
 
 The flow's own figures (first route, rebuild) come from its estimate of the
 extracted parasitics; the sign-off figures from the command's own
-extraction. The layout picture ``layout.png`` is of the working build of ``4c5d800``
-(``8_fill``), with fill hidden. Records: ``synth_time_bins.rst``, ``signoff_run1.rst``,
+extraction. The layout picture ``layout.png`` is of release 1.2's ``8_fill``,
+with fill hidden; the working build of ``4c5d800`` gave the same picture byte for byte. Records: ``synth_time_bins.rst``, ``signoff_run1.rst``,
 ``signoff_run2.rst``, ``signoff_run3.rst``, and ``own_checks.rst`` for the
 project's own checks on the signed-off database, ``eco_trial.rst``,
 ``clock_figures.rst`` for the clock tree on the command's parasitics,
@@ -313,7 +334,7 @@ rounds on the command's parasitics, ``exceptions.rst`` for what the timing
 exceptions cover, ``release.rst`` for sign-off run 5 and the release 1.0
 run, ``eco_hold.rst`` for the ECO round's second hold repair, ``fill.rst``
 for the fill stage, timing with fill and density, ``release_1_1.rst`` for
-release 1.1, ``power.rst`` for power in the three cases before and after
+release 1.1, ``release_1_2.rst`` for release 1.2, ``power.rst`` for power in the three cases before and after
 the clock gating, ``clock_tree_power.rst`` for the clock tree trials, and
 ``mutant_survivors.rst`` for the mutants that survived run 3, the
 RTL assertions before reset and the core reset's RESET window.

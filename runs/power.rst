@@ -105,7 +105,7 @@ because their read or write enable stays at the last access's value and
 the macro's Liberty charges clock power for that while it is deselected.
 
 After: gated RTL, new tree, ECO round to sign-off's port reference
------------------------------------------------------------------
+------------------------------------------------------------------
 
 The flow of commit ``4c5d800`` (RTL of ``bc628ee``), built in one working
 build through the ECO round and fill, then the same three power runs on its
@@ -358,3 +358,8 @@ crossings, equiv, grid, parasitics, electrical, slack, coverage, corners,
 macros, constrained, clocks, exceptions, sdc, power, gatesim and lvs. Its
 drc, routing, ir, rtl, mutants, faults, goals and record had no verdict yet,
 so they are not counted here.
+
+Release 1.2 (record ``release_1_2.rst``) rebuilt this database from a clean
+checkout of ``db01e63`` with an empty build folder, and its whole run and
+``make power-cases`` gave the same three figures to the last digit: 36.785,
+3.871 and 6.075 mW.

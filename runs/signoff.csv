@@ -6,19 +6,19 @@ dpd,bench_drive_latency_min_cycles,14
 dpd,bench_drive_samples,1024
 dpd,bench_table_entries,256
 dpd,bench_update_cycles,1211
-dpd,cell_area_um2,916787
+dpd,cell_area_um2,905279
 dpd,core_area_um2,2.47509e+06
 dpd,die_area_um2,2.52689e+06
 dpd,drive_cycles_per_sample,1
 dpd,drive_latency_spread_cycles,0
-dpd,excepted_endpoints,6654
+dpd,excepted_endpoints,6602
 dpd,exceptions,13
-dpd,hold_slack_ns,0.042061
+dpd,hold_slack_ns,0.05186
 dpd,max_delays_ns,8.68
 dpd,period_ns,8.68
-dpd,power_mw,19.4804
-dpd,setup_slack_ns,0.502212
-dpd,synth_cells,97137
-dpd,timed_endpoints,26497
+dpd,power_mw,36.7847
+dpd,setup_slack_ns,0.635637
+dpd,synth_cells,97693
+dpd,timed_endpoints,26539
 dpd,update_overhead_cycles,-69
-dpd,wire_length_um,2.66524e+06
+dpd,wire_length_um,2.68043e+06
