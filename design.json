@@ -34,7 +34,9 @@
     "rtl/dpd_table_bank.sv",
     "rtl/dpd_tbus_stage.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "core_clk",

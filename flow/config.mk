@@ -13,11 +13,13 @@ else
 endif
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(DESIGN_FILES))
 export SYNTH_HDL_FRONTEND = slang
+# The tops of both levels share their ports and body.
+export VERILOG_INCLUDE_DIRS = $(PROJECT_ROOT)/rtl
 export SDC_FILE = $(PROJECT_ROOT)/constraints/dpd_func.sdc
 
 # MEMORIES
 # The table banks grow to two-port 512x32 above 16 time bins.
-TIME_BINS := $(shell sed -n 's/.*parameter int TIME_BINS *= *\([0-9]*\).*/\1/p' $(PROJECT_ROOT)/rtl/dpd_pkg.sv)
+TIME_BINS := $(shell sed -n 's/.*localparam int TIME_BINS *= *\([0-9]*\).*/\1/p' $(PROJECT_ROOT)/rtl/$(DESIGN_NAME).sv)
 ifeq ($(shell test $(TIME_BINS) -gt 16 && echo wide),wide)
   TABLE_MACRO = RM_IHPSG13_2P_512x32_c2_bm_bist
 else

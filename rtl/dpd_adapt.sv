@@ -1,7 +1,11 @@
 // Adaptation pipeline: feedback normalization, gain-domain error and the LMS steps of both nodes.
 module dpd_adapt
   import dpd_pkg::*;
-(
+#(
+  parameter int TIME_BINS,
+  localparam int BIN_W = bin_width(TIME_BINS),
+  localparam int LUT_ADDR_W = table_address_width(TIME_BINS)
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic [31:0] loop_gain,                // {LGI, LGQ}, Q2.14

@@ -1,7 +1,11 @@
 // Core clock domain of the predistorter: control, datapath and memories.
 module dpd_core
   import dpd_pkg::*;
-(
+#(
+  parameter int TIME_BINS,
+  localparam int BIN_W = bin_width(TIME_BINS),
+  localparam int LUT_ADDR_W = table_address_width(TIME_BINS)
+) (
   input  logic                    core_clk,
   input  logic                    rst_n,
   input  logic                    mem_stop,
@@ -188,7 +192,9 @@ module dpd_core
   );
 
   // WAVEFORM SEQUENCER
-  dpd_sequencer u_sequencer (
+  dpd_sequencer #(
+    .TIME_BINS (TIME_BINS)
+  ) u_sequencer (
     .clk          (core_clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
@@ -232,7 +238,9 @@ module dpd_core
   );
 
   // MEMORY ACCESS
-  dpd_mem_access u_mem_access (
+  dpd_mem_access #(
+    .TIME_BINS (TIME_BINS)
+  ) u_mem_access (
     .clk             (core_clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
@@ -330,7 +338,9 @@ module dpd_core
     .gclk        (predistort_clk)
   );
 
-  dpd_predistort u_predistort (
+  dpd_predistort #(
+    .TIME_BINS (TIME_BINS)
+  ) u_predistort (
     .clk          (predistort_clk),
     .rst_n        (rst_n),
     .x_valid      (sample_valid),
@@ -356,7 +366,9 @@ module dpd_core
     .gclk        (adapt_clk)
   );
 
-  dpd_adapt u_adapt (
+  dpd_adapt #(
+    .TIME_BINS (TIME_BINS)
+  ) u_adapt (
     .clk            (adapt_clk),
     .rst_n          (rst_n),
     .loop_gain      (loop_gain),
@@ -380,7 +392,9 @@ module dpd_core
   );
 
   // DROOP ESTIMATOR
-  dpd_droop u_droop (
+  dpd_droop #(
+    .TIME_BINS (TIME_BINS)
+  ) u_droop (
     .clk           (core_clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),

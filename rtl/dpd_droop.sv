@@ -1,7 +1,11 @@
 // Droop estimator with per-bin sums, cross-pulse filter and table sweep.
 module dpd_droop
   import dpd_pkg::*;
-(
+#(
+  parameter int TIME_BINS,
+  localparam int BIN_W = bin_width(TIME_BINS),
+  localparam int LUT_ADDR_W = table_address_width(TIME_BINS)
+) (
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      scan_en,

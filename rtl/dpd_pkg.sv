@@ -2,12 +2,17 @@
 package dpd_pkg;
 
   // SIZE
-  parameter int TIME_BINS = 8;                          // accepted 8 to 32
-  parameter int TABLE_ENTRIES = 32 * TIME_BINS;
-  parameter int LUT_DEPTH = (TIME_BINS > 16) ? 512 : 256;
-  parameter int LUT_ADDR_W = (TIME_BINS > 16) ? 9 : 8;
-  parameter int BIN_W = (TIME_BINS > 16) ? 5 : 4;      // time-bin index width
+  // The time-bin count is set by each level's top (8 to 32). Above 16 bins
+  // the table banks are 512 words deep.
   parameter int MAX_PULSE = 1024;
+
+  function automatic int bin_width(int time_bins);
+    return (time_bins > 16) ? 5 : 4;
+  endfunction
+
+  function automatic int table_address_width(int time_bins);
+    return (time_bins > 16) ? 9 : 8;
+  endfunction
 
   // REGISTER OFFSETS
   parameter logic [7:0] REG_ID            = 8'h00;

@@ -1,7 +1,11 @@
 // Predistorter pipeline: amplitude index, table read, interpolation and complex gain.
 module dpd_predistort
   import dpd_pkg::*;
-(
+#(
+  parameter int TIME_BINS,
+  localparam int BIN_W = bin_width(TIME_BINS),
+  localparam int LUT_ADDR_W = table_address_width(TIME_BINS)
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic x_valid,

@@ -1,7 +1,9 @@
 // Register file with settings, shadows, status, flags and counters.
 module dpd_regfile
   import dpd_pkg::*;
-(
+#(
+  parameter int TIME_BINS
+) (
   input  logic                    core_clk,
   input  logic                    rst_n,
   input  logic                    scan_en,

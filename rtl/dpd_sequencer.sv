@@ -1,7 +1,10 @@
 // Waveform sequencer for pulse play and update replay.
 module dpd_sequencer
   import dpd_pkg::*;
-(
+#(
+  parameter int TIME_BINS,
+  localparam int BIN_W = bin_width(TIME_BINS)
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
