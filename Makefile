@@ -26,7 +26,7 @@ FINAL_LAYOUT = $(basename $(notdir $(FINAL_ODB)))
 # Each view names the commit of its sources: the last one that changed the RTL, the constraints, the flow
 # or the view scripts, marked when these hold uncommitted changes. A rebuild at a later commit so
 # writes the same files, which the committed copies in views/ are compared with.
-VIEW_SOURCES = rtl design.json constraints flow scripts/write_views.tcl scripts/write_pin_order.py
+VIEW_SOURCES = rtl designs constraints flow scripts/write_views.tcl scripts/write_pin_order.py
 VIEWS_COMMIT := $(shell git log -1 --format=%H -- $(VIEW_SOURCES))$(if $(shell git status --porcelain -- $(VIEW_SOURCES)),+changes)
 VIEW_FILES = dpd.lef dpd_slow.lib dpd_typical.lib dpd_fast.lib dpd_pin_order.txt
 

@@ -5,9 +5,9 @@ export PLATFORM = ihp-sg13g2
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 # SOURCES
-# design.json lists the RTL in compile order; before it exists the package goes first.
-ifneq ($(wildcard $(PROJECT_ROOT)/design.json),)
-  DESIGN_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/design.json)
+# The level's design file lists the RTL in compile order; before it exists the package goes first.
+ifneq ($(wildcard $(PROJECT_ROOT)/designs/$(DESIGN_NAME).json),)
+  DESIGN_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/$(DESIGN_NAME).json)
 else
   DESIGN_FILES := rtl/dpd_pkg.sv $(filter-out rtl/dpd_pkg.sv,$(patsubst $(PROJECT_ROOT)/%,%,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))))
 endif

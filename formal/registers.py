@@ -32,7 +32,7 @@ def check_shared(harness, script):
 
 def main():
     parser = argparse.ArgumentParser(description="List the registers of the block for the whole proof.")
-    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--design", default="designs/dpd.json")
     parser.add_argument("--models", nargs="+", default=["formal/sg13g2_slgcp_1.v", "formal/sram_macros.v"])
     parser.add_argument("--harness", default="formal/flush_whole_proof.sv")
     parser.add_argument("--script", default="formal/flush_whole.sby")

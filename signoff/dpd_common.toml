@@ -1,4 +1,4 @@
-design = "design.json"
+design = "designs/dpd.json"
 
 # the block's half of the chip's 3% drop budget, since the two levels add
 [[goal]]
