@@ -46,6 +46,16 @@ module dpd_droop
   localparam logic [4:0] DIVIDE_LAST = 5'd29;
   localparam logic [4:0] DRAIN_LAST = 5'd5;
 
+  // Above 16 bins one driver cannot reach every bin register in a cycle.
+  // The bin sums then load a cycle late from the registered running sum,
+  // which no read sees, since the filter reads bin t at E+30+t. The
+  // filter's input registers are copied for each group of eight bins, so
+  // each result drives only the eight bins beside it. Nothing of this is
+  // elaborated at 16 bins or fewer.
+  localparam bit WIDE = TIME_BINS > 16;
+  localparam int GROUPS = 4;
+  localparam int GROUP_BINS = TIME_BINS / GROUPS;
+
   logic                    update_clk;
   state_t                  state;
   logic [4:0]              count;
@@ -284,6 +294,70 @@ module dpd_droop
   assign filter_next_q = 24'(25'(filter_old_q) + step_q);
   assign filter_write = filter_valid & ~update_abort;
 
+  // WIDE SUM LOAD AND FILTER GROUPS
+  // Group 0 is the filter above. Each copy loads only for its own bins.
+  // The sum load flag runs on the free clock, so it falls in the cycle
+  // after the last sample, when the update clock may be closed.
+  if (WIDE) begin : g_wide
+    logic                    sum_load;
+    logic signed [23:0]      group_next_i [GROUPS];
+    logic signed [23:0]      group_next_q [GROUPS];
+    logic [BIN_W-1:0]        group_bin [GROUPS];
+    logic                    group_write [GROUPS];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sum_load <= 1'b0;
+      end else begin
+        sum_load <= eps_valid;
+      end
+    end
+
+    assign group_next_i[0] = filter_next_i;
+    assign group_next_q[0] = filter_next_q;
+    assign group_bin[0] = filter_bin;
+    assign group_write[0] = filter_write;
+
+    for (genvar g = 1; g < GROUPS; g++) begin : g_group
+      logic                  in_group;
+      logic                  copy_valid;
+      logic [BIN_W-1:0]      copy_bin;
+      logic signed [15:0]    copy_average_i;
+      logic signed [15:0]    copy_average_q;
+      logic signed [23:0]    copy_old_i;
+      logic signed [23:0]    copy_old_q;
+      logic signed [24:0]    copy_step_i;
+      logic signed [24:0]    copy_step_q;
+
+      assign in_group = (state == FILTER) & (bin / BIN_W'(GROUP_BINS) == BIN_W'(g));
+
+      always_ff @(posedge update_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          copy_valid <= 1'b0;
+        end else begin
+          copy_valid <= in_group & (bin <= last_bin) & ~update_abort;
+        end
+      end
+
+      always_ff @(posedge update_clk) begin
+        if (in_group) begin
+          copy_bin <= bin;
+          copy_average_i <= average_next_i;
+          copy_average_q <= average_next_q;
+          copy_old_i <= filter_selected_i;
+          copy_old_q <= filter_selected_q;
+        end
+      end
+
+      assign copy_step_i = (25'(signed'({copy_average_i, 8'd0})) - 25'(copy_old_i)) >>> droop_shift;
+      assign copy_step_q = (25'(signed'({copy_average_q, 8'd0})) - 25'(copy_old_q)) >>> droop_shift;
+      assign group_next_i[g] = 24'(25'(copy_old_i) + copy_step_i);
+      assign group_next_q[g] = 24'(25'(copy_old_q) + copy_step_q);
+      assign group_bin[g] = copy_bin;
+      assign group_write[g] = copy_valid & ~update_abort;
+    end
+  end
+
   // SWEEP CORRECTION
   assign rounding = 25'sd1 <<< (5'(droop_shift) + 5'd9);
   assign corrected_i = 25'(filter_selected_i) + rounding;
@@ -316,8 +390,15 @@ module dpd_droop
     logic signed [23:0] filter_i;
     logic signed [23:0] filter_q;
 
-    assign load_sum = eps_valid & (eps_bin == BIN_W'(t));
-    assign load_filter = filter_write & (filter_bin == BIN_W'(t));
+    if (WIDE) begin : g_wide_load
+      localparam int GROUP = t / GROUP_BINS;
+
+      assign load_sum = g_wide.sum_load & (previous_bin == BIN_W'(t));
+      assign load_filter = g_wide.group_write[GROUP] & (g_wide.group_bin[GROUP] == BIN_W'(t));
+    end else begin : g_load
+      assign load_sum = eps_valid & (eps_bin == BIN_W'(t));
+      assign load_filter = filter_write & (filter_bin == BIN_W'(t));
+    end
 
     dpd_clock_gate u_gate (
       .clk         (clk),
@@ -329,18 +410,37 @@ module dpd_droop
     // The sum loads at every edge of its gated clock, with no hold mux. The
     // bin's filter write also opens the gate, but the filter has read the sum
     // two cycles before, and the next update starts the bin afresh.
-    always_ff @(posedge bin_clk) begin
-      sum_i <= sum_next_i;
-      sum_q <= sum_next_q;
-    end
+    if (WIDE) begin : g_wide_registers
+      localparam int GROUP = t / GROUP_BINS;
 
-    always_ff @(posedge bin_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        filter_i <= '0;
-        filter_q <= '0;
-      end else if (load_filter) begin
-        filter_i <= filter_next_i;
-        filter_q <= filter_next_q;
+      always_ff @(posedge bin_clk) begin
+        sum_i <= running_i;
+        sum_q <= running_q;
+      end
+
+      always_ff @(posedge bin_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          filter_i <= '0;
+          filter_q <= '0;
+        end else if (load_filter) begin
+          filter_i <= g_wide.group_next_i[GROUP];
+          filter_q <= g_wide.group_next_q[GROUP];
+        end
+      end
+    end else begin : g_registers
+      always_ff @(posedge bin_clk) begin
+        sum_i <= sum_next_i;
+        sum_q <= sum_next_q;
+      end
+
+      always_ff @(posedge bin_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          filter_i <= '0;
+          filter_q <= '0;
+        end else if (load_filter) begin
+          filter_i <= filter_next_i;
+          filter_q <= filter_next_q;
+        end
       end
     end
 
