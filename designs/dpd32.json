@@ -68,8 +68,11 @@
       "tb/dpd_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "DPD32"
+    ],
     "data": [
-      "tests/cases"
+      "tests/cases/dpd32"
     ],
     "seconds": 40,
     "plusargs": [
@@ -91,7 +94,7 @@
   "model": "model/dpd_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
