@@ -15,6 +15,9 @@ BENCH_TOP = "dpd_xcheck_tb"
 # register and latch output in the derived models gets this delay, far below any clock phase.
 REGISTER_DELAY_NS = 0.1
 
+# The bench selects the 32-bin top with this define.
+TOP_DEFINES = {"dpd": [], "dpd32": ["-DDPD32"]}
+
 SEQUENTIAL_PRIMITIVE = re.compile(r"\bihp_(dff|latch)\w*\s*\(")
 REGISTER_OUTPUT = re.compile(r"\bbuf\s*\(\s*(Q|Q_N)\s*,")
 CLOCK_GATE_OUTPUT = re.compile(r"\band\s*\(\s*GCLK\s*,")
@@ -135,9 +138,11 @@ end
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, type=Path)
-    parser.add_argument("--work", type=Path, default=Path("build/dpd/four_state"))
+    parser.add_argument("--top", choices=sorted(TOP_DEFINES), default="dpd", help="level under test")
+    parser.add_argument("--work", type=Path, help="default build/TOP/four_state")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each of compile and run")
     args = parser.parse_args()
+    args.work = args.work or Path(f"build/{args.top}/four_state")
 
     # TOOLS AND FILES
     for tool in ("iverilog", "vvp"):
@@ -157,8 +162,8 @@ def main():
         if not path.is_file():
             fail(f"{path} is missing")
     netlist_text = args.netlist.read_text()
-    if not re.search(r"^module\s+dpd\s*\(", netlist_text, flags=re.M):
-        fail(f"{args.netlist} has no module dpd")
+    if not re.search(rf"^module\s+{args.top}\s*\(", netlist_text, flags=re.M):
+        fail(f"{args.netlist} has no module {args.top}")
     macros = sorted(set(re.findall(r"^\s*(RM_IHPSG13_\w+)\s+\S+\s*\(", netlist_text, flags=re.M)))
     instances = len(re.findall(r"^\s*RM_IHPSG13_\w+\s+\S+\s*\(", netlist_text, flags=re.M))
     if instances != 6:
@@ -189,8 +194,8 @@ def main():
     # FUNCTIONAL selects the macros' model without timing checks.
     image = args.work / "xcheck.vvp"
     image.unlink(missing_ok=True)
-    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", BENCH_TOP, "-o", str(image), str(BENCH),
-               str(args.netlist), str(derived_cells), str(primitives)] + [str(path) for path in memory_files]
+    command = ["iverilog", "-g2012", "-DFUNCTIONAL", *TOP_DEFINES[args.top], "-s", BENCH_TOP, "-o", str(image),
+               str(BENCH), str(args.netlist), str(derived_cells), str(primitives)] + [str(path) for path in memory_files]
     lines = run(command, args.work / "compile.log", args.timeout, "iverilog")
     for line in lines:
         fail(f"iverilog printed an unexpected line: {line}")

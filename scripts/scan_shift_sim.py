@@ -17,6 +17,9 @@ BENCH_TOP = "dpd_scan_tb"
 # Chains 0 to 6 shift the core_clk domain and chain 7 the ring_clk domain, as the bench drives them.
 CHAIN_CLOCKS = ["core_clk"] * 7 + ["ring_clk"]
 
+# The bench selects the 32-bin top with this define.
+TOP_DEFINES = {"dpd": [], "dpd32": ["-DDPD32"]}
+
 EXTRA_BITS = 256                # pattern bits beyond the longest chain
 MATCH_BITS = 64                 # shortest stretch the diagnosis accepts as a match
 
@@ -228,16 +231,20 @@ def diagnose(observed, patterns):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--odb", type=Path, default=Path("build/dpd/6_final.odb"),
-                        help="database whose chains give the lengths, and the netlist unless --netlist is given")
+    parser.add_argument("--top", choices=sorted(TOP_DEFINES), default="dpd", help="level under test")
+    parser.add_argument("--odb", type=Path,
+                        help="database whose chains give the lengths, and the netlist unless --netlist is given; "
+                             "default build/TOP/6_final.odb")
     parser.add_argument("--netlist", type=Path, help="netlist to simulate instead of one written from --odb")
-    parser.add_argument("--work", type=Path, default=Path("build/dpd/scan_sim"))
+    parser.add_argument("--work", type=Path, help="default build/TOP/scan_sim")
     parser.add_argument("--jobs", type=int, default=4, help="parallel compile jobs")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each tool run")
     parser.add_argument("--trace", action="store_true", help=argparse.SUPPRESS)
     parser.add_argument("--write-netlist", type=Path, help=argparse.SUPPRESS)
     args = parser.parse_args()
+    args.odb = args.odb or Path(f"build/{args.top}/6_final.odb")
+    args.work = args.work or Path(f"build/{args.top}/scan_sim")
     if args.trace:
         trace_database(args.odb, args.write_netlist)
         return
@@ -268,6 +275,8 @@ def main():
         fail(f"OpenROAD wrote no netlist {netlist}")
     print(f"chains from {args.odb}: {flops} scan flops on {len(chains)} chains")
     print(f"netlist: {netlist}")
+    if not re.search(rf"^module\s+{args.top}\s*\(", netlist.read_text(), flags=re.M):
+        fail(f"{netlist} has no module {args.top}")
     traced = time.monotonic()
 
     # CELL MODELS
@@ -303,7 +312,7 @@ def main():
     model_dir = args.work / "obj"
     shutil.rmtree(model_dir, ignore_errors=True)
     command = ["verilator", "--binary", "--timing", "-j", str(args.jobs), "--Mdir", str(model_dir),
-               "--top-module", BENCH_TOP, f"-GCYCLES={cycles}", "-DFUNCTIONAL", "-Wno-fatal",
+               "--top-module", BENCH_TOP, f"-GCYCLES={cycles}", "-DFUNCTIONAL", *TOP_DEFINES[args.top], "-Wno-fatal",
                "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
                str(BENCH), str(netlist), str(cells), str(gate)] + [str(path) for path in memory_files]
     run(command, args.work / "build.log", args.timeout, "verilator")
