@@ -93,6 +93,7 @@ The installed `signoff` command is the project's sign-off; only SIGNOFF PASS cou
 - Power in each case: the whole run measures the pulse train (`signoff/dpd.toml`); `make power-cases` measures idle and the older workload (`signoff/dpd_idle.toml`, `signoff/dpd_workload.toml`), and `scripts/power_parts.py` splits a run's clock power by gate, unit and kind
 - Strap currents: `make strap-currents` sums each TopMetal1 strap's current from the whole run's IR solution and checks each rail's sum against the run's power
 - Model cases: `python3 model/gen_cases.py` (the bench's twelve runs start with `pulse_train` and `idle`; the older `workload` runs as an extra bench)
+- Cases of the 32-bin level `dpd32`: `python3 model/gen_cases.py --time-bins 32` writes them into `tests/cases/dpd32`, which the bench reads when it is built with the define `DPD32` (its design file and `signoff/dpd32.toml` give it); the scan shift and four-state scripts take `--top dpd32`
 - Notes for chip integration (row, clocks, resets, scan, power, fill and density, views): `doc/integration.rst`
 - Formal proofs of the mutants that the bench cannot reach: `make formal`
 
