@@ -39,7 +39,7 @@ plusargs = ["+test=workload"]
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bridge.u_reg_queue.write_gray", "u_bridge.u_reg_queue.write_binary[3]", "u_bridge.u_reg_queue.read_gray", "u_bridge.u_reg_queue.read_binary[3]", "u_bridge.u_mem_queue.write_gray", "u_bridge.u_mem_queue.write_binary[3]", "u_bridge.u_mem_queue.read_gray", "u_bridge.u_mem_queue.read_binary[3]", "u_bridge.u_response.toggle", "u_bridge.u_flush.request", "u_bridge.u_flush.acknowledge", "u_bridge.core_reset_flag", "u_bridge.u_flag_sync.q"]
-reason = "Gray pointers of both request queues (the top bit is shared with the binary count), the response toggle, the flush request and acknowledge, and the core-reset flag with its return; each enters a two-flop synchronizer"
+reason = "Gray pointers of both request queues (the top bit is also the binary count's), the response toggle, the flush request and acknowledge, and the core-reset flag with its return; each enters a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
