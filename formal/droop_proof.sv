@@ -1,6 +1,10 @@
 module droop_proof
   import dpd_pkg::*;
-(
+#(
+  parameter int TIME_BINS = 8,
+  localparam int BIN_W = bin_width(TIME_BINS),
+  localparam int LUT_ADDR_W = table_address_width(TIME_BINS)
+) (
   input logic                  clk,
   input logic                  rst_n,
   input logic                  scan_en,
@@ -21,14 +25,14 @@ module droop_proof
   logic [31:0]                 sweep_delta [2];
   logic [TIME_BINS*48-1:0]     droop_f [2];
 
-  dpd_droop original (
+  dpd_droop #(.TIME_BINS(TIME_BINS)) original (
     .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .replay_start(replay_start), .eps_valid(eps_valid),
     .eps(eps), .eps_bin(eps_bin), .start(start), .update_abort(update_abort), .pulse_len(pulse_len),
     .bin_shift(bin_shift), .droop_shift(droop_shift), .done(done[0]), .sweep_valid(sweep_valid[0]),
     .sweep_address(sweep_address[0]), .sweep_delta(sweep_delta[0]), .droop_f(droop_f[0])
   );
 
-  dpd_droop_mutant mutant (
+  dpd_droop_mutant #(.TIME_BINS(TIME_BINS)) mutant (
     .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .replay_start(replay_start), .eps_valid(eps_valid),
     .eps(eps), .eps_bin(eps_bin), .start(start), .update_abort(update_abort), .pulse_len(pulse_len),
     .bin_shift(bin_shift), .droop_shift(droop_shift), .done(done[1]), .sweep_valid(sweep_valid[1]),

@@ -135,7 +135,9 @@ endmodule
 
 module regfile_reader_proof
   import dpd_pkg::*;
-(
+#(
+  parameter int TIME_BINS = 8
+) (
   input  logic core_clk,
   input  logic rst_n,
   input  logic scan_en,
@@ -173,7 +175,7 @@ module regfile_reader_proof
   logic droop_en [2];
   logic [511:0] recip [2];
 
-  dpd_regfile original (
+  dpd_regfile #(.TIME_BINS(TIME_BINS)) original (
     .core_clk(core_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -206,7 +208,7 @@ module regfile_reader_proof
     .recip(recip[0])
   );
 
-  dpd_regfile mutant (
+  dpd_regfile #(.TIME_BINS(TIME_BINS)) mutant (
     .core_clk(core_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -399,7 +401,10 @@ endmodule
 
 module access_reader_proof
   import dpd_pkg::*;
-(
+#(
+  parameter int TIME_BINS = 8,
+  localparam int LUT_ADDR_W = table_address_width(TIME_BINS)
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic mem_stop,
@@ -432,7 +437,7 @@ module access_reader_proof
   logic [LUT_ADDR_W-1:0] table_address [2];
   logic [31:0] write_data [2];
 
-  dpd_mem_access original (
+  dpd_mem_access #(.TIME_BINS(TIME_BINS)) original (
     .clk(clk),
     .rst_n(rst_n),
     .mem_stop(mem_stop),
@@ -461,7 +466,7 @@ module access_reader_proof
     .write_data(write_data[0])
   );
 
-  dpd_mem_access mutant (
+  dpd_mem_access #(.TIME_BINS(TIME_BINS)) mutant (
     .clk(clk),
     .rst_n(rst_n),
     .mem_stop(mem_stop),

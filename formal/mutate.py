@@ -1,4 +1,5 @@
 import argparse
+import re
 import sys
 from pathlib import Path
 
@@ -22,6 +23,12 @@ MUTANTS = {
 }
 
 
+# The mutant copy stands alone, so the files that it includes are written into it.
+def inline_includes(folder, text):
+    return re.sub(r'^`include "([^"]+)"$', lambda match: (folder / match.group(1)).read_text().rstrip("\n"), text,
+                  flags=re.MULTILINE)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the mutated copies of RTL modules for the formal proofs.")
     parser.add_argument("--rtl", default="rtl")
@@ -31,7 +38,7 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     for name, mutant in MUTANTS.items():
         for file_name, (old, new) in mutant["files"].items():
-            text = (Path(arguments.rtl) / file_name).read_text()
+            text = inline_includes(Path(arguments.rtl), (Path(arguments.rtl) / file_name).read_text())
             if text.count(old) != 1:
                 print("FAIL %s: the text to mutate occurs %d times in %s" % (name, text.count(old), file_name))
                 return 1

@@ -47,7 +47,8 @@ def main():
 
     with tempfile.TemporaryDirectory() as scratch:
         netlist = Path(scratch) / "design.json"
-        command = "read_slang --top %s %s; write_json %s" % (design["top"], " ".join(sources), netlist)
+        includes = " ".join("-I " + str(Path(folder).resolve()) for folder in design["inc"])
+        command = "read_slang --top %s %s %s; write_json %s" % (design["top"], includes, " ".join(sources), netlist)
         run = subprocess.run(["yosys", "-q", "-p", command], capture_output=True, text=True)
         if run.returncode != 0 or not netlist.exists():
             print("FAIL: yosys could not read the design")
