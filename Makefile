@@ -2,9 +2,11 @@ SHELL = bash
 .SHELLFLAGS = -eo pipefail -c
 .DELETE_ON_ERROR:
 
+# LEVEL=dpd32 selects the 32-bin level (flow/config.mk): its top, design file, pin file, settings, views
+# and sign-off configuration all carry the level's name.
 include flow/config.mk
 
-BUILD ?= build/dpd
+BUILD ?= build/$(LEVEL)
 THREADS ?= 8
 # The database that sign-off judges and the hand-off views come from: the ECO round's result with its fill.
 LAYOUT ?= 8_fill
@@ -12,6 +14,9 @@ VIEWS = $(BUILD)/views
 SIGNOFF_TIMING = $(BUILD)/signoff_parasitics
 # The SPEF files are kept apart from the command's output folder, which copies of the build leave out.
 SIGNOFF_SPEF = $(BUILD)/spef
+PIN_FILE = flow/$(LEVEL).pins
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
+SIGNOFF_RUN = build/signoff/$(LEVEL)
 export BUILD THREADS
 
 # SIGNED-OFF DATABASE
@@ -28,14 +33,15 @@ FINAL_LAYOUT = $(basename $(notdir $(FINAL_ODB)))
 # writes the same files, which the committed copies in views/ are compared with.
 VIEW_SOURCES = rtl designs constraints flow scripts/write_views.tcl scripts/write_pin_order.py
 VIEWS_COMMIT := $(shell git log -1 --format=%H -- $(VIEW_SOURCES))$(if $(shell git status --porcelain -- $(VIEW_SOURCES)),+changes)
-VIEW_FILES = dpd.lef dpd_slow.lib dpd_typical.lib dpd_fast.lib dpd_pin_order.txt
+VIEW_FILES = $(LEVEL).lef $(LEVEL)_slow.lib $(LEVEL)_typical.lib $(LEVEL)_fast.lib $(LEVEL)_pin_order.txt
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(BUILD)/orfs NUM_CORES=$(THREADS)
-ORFS_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/dpd/base
+ORFS_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/$(LEVEL)/base
+ORFS_REPORTS = $(BUILD)/orfs/reports/ihp-sg13g2/$(LEVEL)/base
 OPENROAD = openroad -no_init -exit -threads $(THREADS)
 PYTHON_ODB = openroad -python -exit
-STAGE_SCRIPTS = flow/scripts/settings.tcl constraints/dpd_func.sdc constraints/dpd_common.sdc
+STAGE_SCRIPTS = flow/scripts/settings.tcl flow/levels/$(LEVEL).tcl constraints/dpd_func.sdc constraints/dpd_common.sdc
 
 # A stage redoes only when its inputs' content changes: where make finds them newer by date, the stamp
 # beside the target (TARGET.inputs) is compared first, and an unchanged stage only touches its target.
@@ -49,13 +55,13 @@ staged = $(STAMP) check $@ $^ || { $(1) && $(STAMP) write $@ $^; }
 # The RTL's assertions must not reach the netlist, where Yosys would keep them as check cells.
 synth: $(BUILD)/1_synth.v
 
-$(BUILD)/1_synth.v: $(VERILOG_FILES) flow/config.mk
+$(BUILD)/1_synth.v: $(VERILOG_FILES) $(VERILOG_HEADERS) designs/$(LEVEL).json flow/config.mk
 	mkdir -p $(BUILD)/logs
 	$(STAMP) check $@ $^ || { \
 	  rm -rf $(BUILD)/orfs; \
 	  $(ORFS) $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v 2>&1 | tee $(BUILD)/logs/1_synth.log; \
 	  cp $(ORFS_RESULTS)/1_2_yosys.v $@; \
-	  cp $(BUILD)/orfs/reports/ihp-sg13g2/dpd/base/synth_stat.txt $(BUILD)/1_synth_stat.txt; \
+	  cp $(ORFS_REPORTS)/synth_stat.txt $(BUILD)/1_synth_stat.txt; \
 	  if grep -n -E '\$$(check|assert|assume|cover|print)\b|\bassert *\(' $@; then \
 	    echo "$@ keeps assertions of the RTL"; rm -f $@; exit 1; fi; \
 	  $(STAMP) write $@ $^; }
@@ -63,13 +69,14 @@ $(BUILD)/1_synth.v: $(VERILOG_FILES) flow/config.mk
 # FLOORPLAN, MACROS AND PINS
 floorplan: $(BUILD)/2_floorplan.odb
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/dpd.pins flow/scripts/floorplan.tcl flow/scripts/macros.tcl \
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(PIN_FILE) flow/scripts/floorplan.tcl flow/scripts/macros.tcl \
   flow/scripts/pins.tcl $(STAGE_SCRIPTS)
 	$(call staged,$(OPENROAD) flow/scripts/floorplan.tcl 2>&1 | tee $(BUILD)/logs/2_floorplan.log)
 
-# The flow's own pin order, flow/dpd.pins, rewritten from the floorplan rules. The hand-off's pin order
+# The flow's own pin order, flow/LEVEL.pins, rewritten from the floorplan rules. The hand-off's pin order
 # (pin-order) is read back from the signed-off database.
-pin-file: $(BUILD)/1_synth.v
+pin-file: $(BUILD)/1_synth.v flow/levels/$(LEVEL).tcl
+	mkdir -p $(BUILD)/logs
 	PIN_ORDER_ONLY=1 $(OPENROAD) flow/scripts/floorplan.tcl 2>&1 | tee $(BUILD)/logs/pin_file.log
 
 # POWER GRID
@@ -81,7 +88,7 @@ $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/scripts/pdn.tcl $(STAGE_SCRIPT
 # PLACEMENT
 place: $(BUILD)/4_place.odb
 
-$(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb flow/scripts/place.tcl $(STAGE_SCRIPTS)
+$(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb flow/scripts/place.tcl flow/scripts/scan.tcl $(STAGE_SCRIPTS)
 	$(call staged,$(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(BUILD)/logs/4_place.log)
 
 # CLOCK TREE
@@ -124,7 +131,7 @@ $(BUILD)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt flow/config.mk
 
 # The SRAM libraries hold empty placeholder cells, which the merge may leave empty.
 stream = GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-  klayout -zz -rd design_name=dpd -rd in_def=$(1) -rd in_files="$(GDS_FILES)" -rd seal_file="" \
+  klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(1) -rd in_files="$(GDS_FILES)" -rd seal_file="" \
   -rd out_file=$(2) -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
   -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/$(notdir $(basename $(2)))_gds.log
 
@@ -132,6 +139,13 @@ $(BUILD)/%.gds: $(BUILD)/%.def $(BUILD)/klayout.lyt
 	$(call stream,$<,$@)
 
 $(BUILD)/layout.png: $(BUILD)/$(LAYOUT).gds flow/scripts/layout_image.py
+	klayout -zz -rd gds=$< -rd layers=$(PLATFORM_DIR)/sg13g2.lyp -rd image=$@ -r flow/scripts/layout_image.py
+
+# The placed database in a picture of its own, for a level that is not routed yet.
+$(BUILD)/4_place.def: $(BUILD)/4_place.odb
+	echo "read_db $<; write_def $@" | $(OPENROAD) 2>&1 | tee $(BUILD)/logs/4_place_def.log
+
+$(BUILD)/place.png: $(BUILD)/4_place.gds flow/scripts/layout_image.py
 	klayout -zz -rd gds=$< -rd layers=$(PLATFORM_DIR)/sg13g2.lyp -rd image=$@ -r flow/scripts/layout_image.py
 
 # ECO
@@ -143,7 +157,7 @@ eco: $(BUILD)/7_eco.odb
 # The extraction follows the layout alone. The round takes it as an order-only input, since its report
 # and SPEF files carry dates and would otherwise count as changed inputs.
 $(ECO_TIMING)/report.json: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
-	signoff run signoff/dpd.toml -D layout=6_final -j $(THREADS) --only parasitics --out $(ECO_TIMING) 2>&1 | tee $(BUILD)/logs/eco_parasitics.log
+	signoff run $(SIGNOFF_CONFIG) -D layout=6_final -j $(THREADS) --only parasitics --out $(ECO_TIMING) 2>&1 | tee $(BUILD)/logs/eco_parasitics.log
 	rm -rf $(ECO_SPEF)
 	mkdir -p $(ECO_SPEF)
 	cp $(ECO_TIMING)/parasitics/*.spef $(ECO_SPEF)/
@@ -193,24 +207,24 @@ fill-timing: $(BUILD)/8_fill.odb
 spef: $(SIGNOFF_TIMING)/report.json
 
 $(SIGNOFF_TIMING)/report.json: $(FINAL_ODB) $(FINAL_GDS)
-	test "$(FINAL_ODB) $(FINAL_GDS)" = "build/dpd/$(FINAL_LAYOUT).odb build/dpd/$(FINAL_LAYOUT).gds" || \
-	  { echo "the sign-off configuration reads build/dpd/LAYOUT.odb and .gds, not $(FINAL_ODB) and $(FINAL_GDS)"; exit 1; }
-	signoff run signoff/dpd.toml -j $(THREADS) -D layout=$(FINAL_LAYOUT) --only parasitics --out $(SIGNOFF_TIMING) 2>&1 | tee $(BUILD)/logs/signoff_parasitics.log
+	test "$(FINAL_ODB) $(FINAL_GDS)" = "build/$(LEVEL)/$(FINAL_LAYOUT).odb build/$(LEVEL)/$(FINAL_LAYOUT).gds" || \
+	  { echo "the sign-off configuration reads build/$(LEVEL)/LAYOUT.odb and .gds, not $(FINAL_ODB) and $(FINAL_GDS)"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D layout=$(FINAL_LAYOUT) --only parasitics --out $(SIGNOFF_TIMING) 2>&1 | tee $(BUILD)/logs/signoff_parasitics.log
 	rm -rf $(SIGNOFF_SPEF)
 	mkdir -p $(SIGNOFF_SPEF)
 	cp $(SIGNOFF_TIMING)/parasitics/*.spef $(SIGNOFF_SPEF)/
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv where they moved.
 signoff: $(FINAL_ODB) $(FINAL_GDS) $(BUILD)/layout.png $(addprefix $(VIEWS)/,$(VIEW_FILES))
-	signoff run signoff/dpd.toml -D layout=$(FINAL_LAYOUT) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/logs/signoff.log
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(FINAL_LAYOUT) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/logs/signoff.log
 	$(MAKE) own-checks
 	$(MAKE) power-cases
-	python3 scripts/power_parts.py --odb $(FINAL_ODB) --run build/signoff/dpd 2>&1 | tee $(BUILD)/logs/power_parts_pulse_train.log
+	python3 scripts/power_parts.py --odb $(FINAL_ODB) --run $(SIGNOFF_RUN) 2>&1 | tee $(BUILD)/logs/power_parts_pulse_train.log
 	$(MAKE) strap-currents
 
 # The current in each TopMetal1 strap at the pulse train's power, from the whole run's IR solution.
 strap-currents:
-	python3 scripts/strap_currents.py --run build/signoff/dpd 2>&1 | tee $(BUILD)/logs/strap_currents.log
+	python3 scripts/strap_currents.py --run $(SIGNOFF_RUN) 2>&1 | tee $(BUILD)/logs/strap_currents.log
 
 # POWER IN EACH CASE
 # The sign-off run measures the pulse train; idle and the older workload are measured alone, each with
@@ -219,7 +233,7 @@ strap-currents:
 POWER_CASES = idle workload
 power-cases: $(FINAL_ODB) $(FINAL_GDS)
 	for name in $(POWER_CASES); do \
-	  signoff run signoff/dpd_$$name.toml -D layout=$(FINAL_LAYOUT) -j $(THREADS) --only power --out $(BUILD)/power_$$name \
+	  signoff run signoff/$(LEVEL)_$$name.toml -D layout=$(FINAL_LAYOUT) -j $(THREADS) --only power --out $(BUILD)/power_$$name \
 	    2>&1 | tee $(BUILD)/logs/power_$$name.log; \
 	  python3 scripts/power_parts.py --odb $(FINAL_ODB) --run $(BUILD)/power_$$name 2>&1 | tee $(BUILD)/logs/power_parts_$$name.log; \
 	done
@@ -227,28 +241,28 @@ power-cases: $(FINAL_ODB) $(FINAL_GDS)
 # CHECKS
 check-floorplan: $(BUILD)/4_place.odb
 	$(PYTHON_ODB) scripts/check_floorplan.py --odb $(BUILD)/4_place.odb --floorplan $(BUILD)/2_floorplan.odb \
-	  --pins flow/dpd.pins 2>&1 | tee $(BUILD)/logs/check_floorplan.log
+	  --pins $(PIN_FILE) 2>&1 | tee $(BUILD)/logs/check_floorplan.log
 
 # The check must reject a database with one macro turned, one east pin moved and two chains crossed.
 check-floorplan-rejects: $(BUILD)/4_place.odb
 	mkdir -p $(BUILD)/rejects
 	$(PYTHON_ODB) scripts/check_floorplan.py --spoil $(BUILD)/4_place.odb $(BUILD)/rejects/spoiled.odb
 	if $(PYTHON_ODB) scripts/check_floorplan.py --odb $(BUILD)/rejects/spoiled.odb --floorplan $(BUILD)/2_floorplan.odb \
-	  --pins flow/dpd.pins > $(BUILD)/logs/check_floorplan_rejects.log 2>&1; then \
+	  --pins $(PIN_FILE) > $(BUILD)/logs/check_floorplan_rejects.log 2>&1; then \
 	  echo "check_floorplan.py passed a spoiled database"; exit 1; fi
 	grep '^FAIL macro orientation' $(BUILD)/logs/check_floorplan_rejects.log
 	grep '^FAIL west and east partners' $(BUILD)/logs/check_floorplan_rejects.log
 	grep '^FAIL scan chains' $(BUILD)/logs/check_floorplan_rejects.log
 
 early: $(BUILD)/4_place.odb
-	test -f signoff/dpd.toml || { echo "signoff/dpd.toml is missing, so the early sign-off cannot run"; exit 1; }
-	signoff run signoff/dpd.toml -j $(THREADS) --early $(BUILD)/4_place.odb --out $(BUILD)/early 2>&1 | tee $(BUILD)/logs/early.log
+	test -f $(SIGNOFF_CONFIG) || { echo "$(SIGNOFF_CONFIG) is missing, so the early sign-off cannot run"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/4_place.odb --out $(BUILD)/early 2>&1 | tee $(BUILD)/logs/early.log
 
 ci-flow: place check-floorplan check-floorplan-rejects early
 
 # OWN CHECKS ON THE FINAL DATABASE
 check-four-state: $(FINAL_NETLIST)
-	python3 scripts/four_state_sim.py --netlist $(FINAL_NETLIST) --work $(BUILD)/four_state 2>&1 | tee $(BUILD)/logs/four_state.log
+	python3 scripts/four_state_sim.py --netlist $(FINAL_NETLIST) --top $(LEVEL) --work $(BUILD)/four_state 2>&1 | tee $(BUILD)/logs/four_state.log
 
 # Insertion and skew on the command's SPEF at slow, typical and fast, one corner a session.
 check-clock-tree: $(FINAL_ODB) $(SIGNOFF_TIMING)/report.json
@@ -256,16 +270,16 @@ check-clock-tree: $(FINAL_ODB) $(SIGNOFF_TIMING)/report.json
 	  $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(BUILD)/logs/clock_tree.log
 
 # VIEWS
-views: $(VIEWS)/dpd_slow.lib $(VIEWS)/dpd_pin_order.txt
+views: $(VIEWS)/$(LEVEL)_slow.lib $(VIEWS)/$(LEVEL)_pin_order.txt
 
-$(VIEWS)/dpd_slow.lib: $(FINAL_ODB) $(SIGNOFF_TIMING)/report.json scripts/write_views.tcl constraints/dpd_func.sdc constraints/dpd_common.sdc
+$(VIEWS)/$(LEVEL)_slow.lib: $(FINAL_ODB) $(SIGNOFF_TIMING)/report.json scripts/write_views.tcl constraints/dpd_func.sdc constraints/dpd_common.sdc
 	ODB=$(FINAL_ODB) OUT=$(VIEWS) SPEF_DIR=$(SIGNOFF_SPEF) VIEWS_COMMIT=$(VIEWS_COMMIT) $(OPENROAD) scripts/write_views.tcl 2>&1 | tee $(BUILD)/logs/views.log
 
-$(VIEWS)/dpd.lef $(VIEWS)/dpd_typical.lib $(VIEWS)/dpd_fast.lib: $(VIEWS)/dpd_slow.lib
+$(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL)_typical.lib $(VIEWS)/$(LEVEL)_fast.lib: $(VIEWS)/$(LEVEL)_slow.lib
 
-pin-order: $(VIEWS)/dpd_pin_order.txt
+pin-order: $(VIEWS)/$(LEVEL)_pin_order.txt
 
-$(VIEWS)/dpd_pin_order.txt: $(FINAL_ODB) scripts/write_pin_order.py
+$(VIEWS)/$(LEVEL)_pin_order.txt: $(FINAL_ODB) scripts/write_pin_order.py
 	mkdir -p $(VIEWS)
 	$(PYTHON_ODB) scripts/write_pin_order.py --odb $(FINAL_ODB) --commit "$(VIEWS_COMMIT)" --out $@ 2>&1 | tee $(BUILD)/logs/pin_order.log
 
@@ -284,26 +298,26 @@ handoff: $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(FINAL_GDS) $(FINAL_NETLIST) $(SI
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(HANDOFF)/
-	cp $(FINAL_GDS) $(HANDOFF)/dpd.gds
-	cp $(FINAL_NETLIST) $(HANDOFF)/dpd.v
+	cp $(FINAL_GDS) $(HANDOFF)/$(LEVEL).gds
+	cp $(FINAL_NETLIST) $(HANDOFF)/$(LEVEL).v
 	for pair in $(HANDOFF_CORNERS); do \
 	  corner=$${pair%%:*}; name=$${pair#*:}; \
-	  cp $(SIGNOFF_SPEF)/$$name.spef $(HANDOFF)/dpd_$$corner.spef; \
-	  for mode in func shift; do cp $(SIGNOFF_TIMING)/timing/$$mode/$$name/effective.sdc $(HANDOFF)/dpd_$${mode}_$$corner.sdc; done; \
+	  cp $(SIGNOFF_SPEF)/$$name.spef $(HANDOFF)/$(LEVEL)_$$corner.spef; \
+	  for mode in func shift; do cp $(SIGNOFF_TIMING)/timing/$$mode/$$name/effective.sdc $(HANDOFF)/$(LEVEL)_$${mode}_$$corner.sdc; done; \
 	done
 	cd $(HANDOFF) && sha256sum $$(ls | sort) > SHA256SUMS.tmp && mv SHA256SUMS.tmp SHA256SUMS
 	cat $(HANDOFF)/SHA256SUMS
 
 # The Liberty comparison and the abutment read the committed views; the comparison takes its constraints
 # from the build, as the views were written.
-check-liberty: $(VIEWS)/dpd_slow.lib
+check-liberty: $(VIEWS)/$(LEVEL)_slow.lib
 	ODB=$(FINAL_ODB) VIEWS=views VIEWS_SDC=$(VIEWS)/sdc SPEF_DIR=$(SIGNOFF_SPEF) WORK=$(BUILD)/check_liberty $(OPENROAD) scripts/check_liberty.tcl 2>&1 | tee $(BUILD)/logs/check_liberty.log
 
 check-abutment:
 	VIEWS=views WORK=$(BUILD)/abutment sta -no_init -no_splash -exit scripts/abutment.tcl 2>&1 | tee $(BUILD)/logs/abutment.log
 
 # The committed abstract against the GDS and the database; the fault shifted_lef_pin runs the same command.
-CHECK_LEF = $(PYTHON_EXE) scripts/check_lef.py --lef views/dpd.lef --gds $(FINAL_GDS) --odb $(FINAL_ODB) --map $(PLATFORM_DIR)/sg13g2.map
+CHECK_LEF = $(PYTHON_EXE) scripts/check_lef.py --lef views/$(LEVEL).lef --gds $(FINAL_GDS) --odb $(FINAL_ODB) --map $(PLATFORM_DIR)/sg13g2.map
 check-lef: $(FINAL_ODB) $(FINAL_GDS)
 	$(CHECK_LEF) 2>&1 | tee $(BUILD)/logs/check_lef.log
 
@@ -361,7 +375,7 @@ formal:
 test:
 	mkdir -p $(BUILD)/logs
 	python3 -m pytest -q tests/test_model.py tests/test_strap_currents.py
-	signoff run signoff/dpd.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/ci/function
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/ci/function
 	$(MAKE) ci-flow
 	$(MAKE) check-four-state FINAL_NETLIST=$(BUILD)/1_synth.v
 

@@ -1,5 +1,9 @@
-export DESIGN_NAME = dpd
-export DESIGN_NICKNAME = dpd
+# LEVEL
+# Each hardened level is named after its top module: dpd (8 time bins) or dpd32 (32 time bins).
+LEVEL ?= dpd
+export LEVEL
+export DESIGN_NAME = $(LEVEL)
+export DESIGN_NICKNAME = $(LEVEL)
 export PLATFORM = ihp-sg13g2
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -15,6 +19,7 @@ export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(DESIGN_FILES))
 export SYNTH_HDL_FRONTEND = slang
 # The tops of both levels share their ports and body.
 export VERILOG_INCLUDE_DIRS = $(PROJECT_ROOT)/rtl
+VERILOG_HEADERS = $(foreach dir,$(VERILOG_INCLUDE_DIRS),$(wildcard $(dir)/*.svh))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/dpd_func.sdc
 
 # MEMORIES

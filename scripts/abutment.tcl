@@ -1,6 +1,7 @@
 set project_root [file normalize [file join [file dirname [info script]] ..]]
 set script [file normalize [info script]]
 set pair [file join $project_root tests cases dpd_pair.v]
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "dpd"}]
 
 # ABUTTED EDGE
 # West outputs and the nets that carry them to the east inputs
@@ -34,15 +35,15 @@ proc require_file {path} {
 
 # ONE CORNER, IN A SESSION OF ITS OWN
 proc time_corner {corner} {
-  global links pair
-  set lib [require_file [file join $::env(ABUTMENT_VIEWS) dpd_$corner.lib]]
+  global links level
+  set lib [require_file [file join $::env(ABUTMENT_VIEWS) ${level}_$corner.lib]]
   read_liberty $lib
-  read_verilog [require_file $pair]
+  read_verilog [require_file $::env(ABUTMENT_PAIR)]
   link_design dpd_pair
   foreach instance {u_west u_east} {
     set cell [get_cells -quiet $instance]
-    if {$cell eq "" || [get_property $cell ref_name] ne "dpd"} {
-      fail "$instance is not linked to the dpd model of $lib"
+    if {$cell eq "" || [get_property $cell ref_name] ne $level} {
+      fail "$instance is not linked to the $level model of $lib"
     }
   }
 
@@ -99,11 +100,24 @@ proc main {} {
 
   set ::env(ABUTMENT_VIEWS) [file normalize [optional_env VIEWS views]]
   foreach corner {slow fast} {
-    require_file [file join $::env(ABUTMENT_VIEWS) dpd_$corner.lib]
+    require_file [file join $::env(ABUTMENT_VIEWS) ${::level}_$corner.lib]
   }
-  require_file $::pair
-  set work [file normalize [optional_env WORK build/dpd/abutment]]
+  set work [file normalize [optional_env WORK build/$::level/abutment]]
   file mkdir $work
+
+  # PAIR OF THE LEVEL
+  # The pair netlist places two dpd instances. Both levels share their ports, so another level's pair
+  # is the same netlist with its own cell.
+  set channel [open [require_file $::pair]]
+  set text [read $channel]
+  close $channel
+  if {[regsub -all -line {^(\s*)dpd(\s+u_(west|east)\s*\()} $text "\\1$::level\\2" text] != 2} {
+    fail "$::pair does not place u_west and u_east as dpd"
+  }
+  set ::env(ABUTMENT_PAIR) [file join $work pair.v]
+  set channel [open $::env(ABUTMENT_PAIR) w]
+  puts -nonewline $channel $text
+  close $channel
   set failed 0
   foreach corner {slow fast} {
     set log [file join $work $corner.log]

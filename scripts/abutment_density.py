@@ -51,9 +51,10 @@ def fail(message):
 
 
 def main():
+    build = Path("build") / os.environ.get("LEVEL", "dpd")
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", type=Path, required=True)
-    parser.add_argument("--work", type=Path, default=Path("build/dpd/abutment_density"))
+    parser.add_argument("--work", type=Path, default=build / "abutment_density")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()

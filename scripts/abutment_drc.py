@@ -30,9 +30,10 @@ def fail(message):
 
 
 def main():
+    build = Path("build") / os.environ.get("LEVEL", "dpd")
     parser = argparse.ArgumentParser()
-    parser.add_argument("--gds", type=Path, default=Path("build/dpd/6_final.gds"))
-    parser.add_argument("--work", type=Path, default=Path("build/dpd/abutment_drc"))
+    parser.add_argument("--gds", type=Path, default=build / "6_final.gds")
+    parser.add_argument("--work", type=Path, default=build / "abutment_drc")
     parser.add_argument("--seam-um", type=float, default=10.0, help="markers this close to the seam fail")
     parser.add_argument("--margin-um", type=float, default=30.0, help="layout kept beyond that, so clipped edges stay away")
     parser.add_argument("--edge-um", type=float, default=1.0, help="markers this close to the window's edges are clipping's")

@@ -1,5 +1,6 @@
 set project_root [file normalize [file join [file dirname [info script]] ..]]
 set script [file normalize [info script]]
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "dpd"}]
 set limit_ns 0.050
 set clock_names {core_clk ring_clk}
 set corner_libraries {slow SLOW_LIB_FILES typical TYP_LIB_FILES fast FAST_LIB_FILES}
@@ -239,11 +240,11 @@ proc model_session {corner} {
   foreach {name bit} {core_clk -1 ring_clk -1} {
     dict set widths $name $bit
   }
-  set top [file join [file dirname [required_env CHECK_FIGURES]] dpd_model_top_$corner.v]
+  set top [file join [file dirname [required_env CHECK_FIGURES]] model_top_$corner.v]
   set declarations {}
   set connections {}
   foreach name [lsort [dict keys $widths]] {
-    set pin [get_lib_pins -quiet */dpd/$name]
+    set pin [get_lib_pins -quiet */$::level/$name]
     if {$pin eq ""} {
       fail "$lib has no port $name"
     }
@@ -254,15 +255,15 @@ proc model_session {corner} {
     lappend connections "    .$name\($name\)"
   }
   set channel [open $top w]
-  puts $channel "module dpd_model_top ([join [lsort [dict keys $widths]] {, }]);"
+  puts $channel "module model_top ([join [lsort [dict keys $widths]] {, }]);"
   puts $channel [join $declarations "\n"]
-  puts $channel "  dpd u_dpd (\n[join $connections ",\n"]\n  );"
+  puts $channel "  $::level u_model (\n[join $connections ",\n"]\n  );"
   puts $channel "endmodule"
   close $channel
   read_verilog $top
-  link_design dpd_model_top
+  link_design model_top
   foreach name [dict keys $widths] {
-    if {[llength [get_pins -quiet u_dpd/$name*]] == 0} {
+    if {[llength [get_pins -quiet u_model/$name*]] == 0} {
       fail "the model instance has no pin $name"
     }
   }
@@ -326,20 +327,20 @@ proc main {} {
 
   require_file [required_env ODB]
   set views [file normalize [optional_env VIEWS views]]
-  set ::env(CHECK_SDC) [require_file [file join [optional_env VIEWS_SDC build/dpd/views/sdc] dpd_func.sdc]]
+  set ::env(CHECK_SDC) [require_file [file join [optional_env VIEWS_SDC build/$::level/views/sdc] dpd_func.sdc]]
   # LIBERTY_CORNERS, not CORNERS: the flow exports CORNERS = slow fast for its own repair.
   set corners [optional_env LIBERTY_CORNERS {slow typical fast}]
   foreach corner $corners {
     if {![dict exists $::corner_libraries $corner]} {
       fail "unknown corner $corner"
     }
-    require_file [file join $views dpd_$corner.lib]
+    require_file [file join $views ${::level}_$corner.lib]
   }
-  set work [file normalize [optional_env WORK build/dpd/check_liberty]]
+  set work [file normalize [optional_env WORK build/$::level/check_liberty]]
   file mkdir $work
   set failed 0
   foreach corner $corners {
-    set ::env(CHECK_LIB) [file join $views dpd_$corner.lib]
+    set ::env(CHECK_LIB) [file join $views ${::level}_$corner.lib]
     set flat [read_figures [run_session flat $corner $work]]
     set ::env(CHECK_FIGURES_FLAT) [file join $work ${corner}_flat.txt]
     set model [read_figures [run_session model $corner $work]]

@@ -321,7 +321,7 @@ proc main {} {
     puts "$corner: parasitics $spef, sha256 [string range [sha256 $spef] 0 15], written [spef_header $spef DATE],\
       divider [spef_header $spef DIVIDER], capacitance unit [spef_header $spef C_UNIT]"
   }
-  set work [file normalize [optional_env WORK build/dpd/clock_tree]]
+  set work [file normalize [optional_env WORK build/[optional_env LEVEL dpd]/clock_tree]]
   file mkdir $work
 
   # MEASUREMENT

@@ -132,10 +132,31 @@ end
     target.write_text(text)
 
 
+# LEVEL SHIM
+# The bench binds module dpd. Another level shares its ports, so a module dpd that holds the level's
+# top, with the ports declared as in the netlist, lets the same bench run it.
+def level_shim(netlist_text, top, target):
+    header = re.search(rf"^module\s+{top}\s*\((.*?)\);(.*?)^endmodule", netlist_text, flags=re.S | re.M)
+    if not header:
+        fail(f"no module {top} in the netlist")
+    ports = [name.strip() for name in header.group(1).split(",")]
+    declarations = dict(
+        (name, line) for line, name in re.findall(r"^\s*((?:input|output)\s*(?:\[[^]]+\])?\s*(\w+)\s*;)",
+                                                  header.group(2), flags=re.M))
+    missing = [name for name in ports if name not in declarations]
+    if missing:
+        fail(f"ports of {top} without a declaration: {', '.join(missing)}")
+    connections = ",\n".join(f"    .{name}({name})" for name in ports)
+    lines = [f"module dpd ({', '.join(ports)});"] + [f"  {declarations[name]}" for name in ports]
+    lines += [f"  {top} level (\n{connections}\n  );", "endmodule", ""]
+    target.write_text("\n".join(lines))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, type=Path)
-    parser.add_argument("--work", type=Path, default=Path("build/dpd/four_state"))
+    parser.add_argument("--top", default=os.environ.get("LEVEL", "dpd"), help="the level's top module")
+    parser.add_argument("--work", type=Path, default=Path("build") / os.environ.get("LEVEL", "dpd") / "four_state")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each of compile and run")
     args = parser.parse_args()
 
@@ -157,14 +178,18 @@ def main():
         if not path.is_file():
             fail(f"{path} is missing")
     netlist_text = args.netlist.read_text()
-    if not re.search(r"^module\s+dpd\s*\(", netlist_text, flags=re.M):
-        fail(f"{args.netlist} has no module dpd")
+    if not re.search(rf"^module\s+{args.top}\s*\(", netlist_text, flags=re.M):
+        fail(f"{args.netlist} has no module {args.top}")
     macros = sorted(set(re.findall(r"^\s*(RM_IHPSG13_\w+)\s+\S+\s*\(", netlist_text, flags=re.M)))
     instances = len(re.findall(r"^\s*RM_IHPSG13_\w+\s+\S+\s*\(", netlist_text, flags=re.M))
     if instances != 6:
         fail(f"{args.netlist} holds {instances} memory macros, expected 6")
 
     args.work.mkdir(parents=True, exist_ok=True)
+    shim = []
+    if args.top != "dpd":
+        shim = [args.work / "level_shim.v"]
+        level_shim(netlist_text, args.top, shim[0])
     derived_cells = args.work / "sg13g2_stdcell_sim.v"
     modules, delayed = derive_cells(cells, derived_cells)
     print(f"cell models: {modules} cells, {len(delayed)} sequential cells with a {REGISTER_DELAY_NS} ns output delay")
@@ -190,7 +215,7 @@ def main():
     image = args.work / "xcheck.vvp"
     image.unlink(missing_ok=True)
     command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", BENCH_TOP, "-o", str(image), str(BENCH),
-               str(args.netlist), str(derived_cells), str(primitives)] + [str(path) for path in memory_files]
+               str(args.netlist), str(derived_cells), str(primitives)] + [str(path) for path in shim + memory_files]
     lines = run(command, args.work / "compile.log", args.timeout, "iverilog")
     for line in lines:
         fail(f"iverilog printed an unexpected line: {line}")

@@ -227,11 +227,12 @@ def diagnose(observed, patterns):
 
 
 def main():
+    build = Path("build") / os.environ.get("LEVEL", "dpd")
     parser = argparse.ArgumentParser()
-    parser.add_argument("--odb", type=Path, default=Path("build/dpd/6_final.odb"),
+    parser.add_argument("--odb", type=Path, default=build / "6_final.odb",
                         help="database whose chains give the lengths, and the netlist unless --netlist is given")
     parser.add_argument("--netlist", type=Path, help="netlist to simulate instead of one written from --odb")
-    parser.add_argument("--work", type=Path, default=Path("build/dpd/scan_sim"))
+    parser.add_argument("--work", type=Path, default=build / "scan_sim")
     parser.add_argument("--jobs", type=int, default=4, help="parallel compile jobs")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each tool run")

@@ -258,20 +258,21 @@ proc write_corner {corner} {
   set out [required_env OUT]
   load_design $corner $odb [file join $out sdc dpd_func.sdc]
 
-  set check [file join $out sdc dpd_$corner.written.sdc]
+  set level [optional_env LEVEL dpd]
+  set check [file join $out sdc ${level}_$corner.written.sdc]
   write_sdc -no_timestamp $check
   if {[regexp {set_driving_cell} [read_text $check]]} {
     fail "a driving cell is still set in the $corner session"
   }
   file delete $check
 
-  set lib [file join $out dpd_$corner.lib]
+  set lib [file join $out ${level}_$corner.lib]
   file delete $lib
-  write_timing_model -library_name dpd_$corner -cell_name dpd $lib
+  write_timing_model -library_name ${level}_$corner -cell_name $level $lib
   set text "/* [view_header] */\n[read_text $lib]"
   write_text $lib $text
-  if {![regexp {cell \("dpd"\)} $text]} {
-    fail "$lib holds no cell dpd"
+  if {![regexp "cell \\(\"$level\"\\)" $text]} {
+    fail "$lib holds no cell $level"
   }
   if {![regexp {nom_voltage\s*:\s*([0-9.]+)} $text -> voltage] || $voltage != [dict get $::corner_voltage $corner]} {
     fail "$lib is not at the $corner corner's [dict get $::corner_voltage $corner] V"
@@ -292,7 +293,8 @@ proc main {} {
 
   set odb [require_file [required_env ODB]]
   required_env VIEWS_COMMIT
-  set out [file normalize [optional_env OUT build/dpd/views]]
+  set level [optional_env LEVEL dpd]
+  set out [file normalize [optional_env OUT build/$level/views]]
   set threads [optional_env THREADS 4]
   set timeout [optional_env TIMEOUT 3600]
   file mkdir $out
@@ -300,13 +302,13 @@ proc main {} {
 
   # LIBERTY, ONE SESSION A CORNER
   foreach corner $corners {
-    set log [file join $out dpd_$corner.log]
+    set log [file join $out ${level}_$corner.log]
     set ::env(VIEWS_CORNER) $corner
     set ::env(OUT) $out
     set status [catch {exec timeout $timeout openroad -no_init -exit -threads $threads $script >& $log} message]
     unset ::env(VIEWS_CORNER)
     set text [read_text $log]
-    if {$status != 0 || ![regexp "wrote \[^\n\]*dpd_$corner.lib" $text]} {
+    if {$status != 0 || ![regexp "wrote \[^\n\]*${level}_$corner.lib" $text]} {
       foreach line [lrange [split [string trim $text] "\n"] end-9 end] {
         puts "  $line"
       }
@@ -321,7 +323,7 @@ proc main {} {
 
   # ABSTRACT
   load_design "" $odb ""
-  set lef [file join $out dpd.lef]
+  set lef [file join $out $level.lef]
   file delete $lef
   write_abstract_lef -bloat_occupied_layers $lef
   set text [read_text $lef]
@@ -337,7 +339,7 @@ proc main {} {
     }
   }
   set pins [regexp -all -line {^\s*PIN } $text]
-  if {![regexp {MACRO dpd\M} $text] || $pins < $ports} {
+  if {![regexp "MACRO $level\\M" $text] || $pins < $ports} {
     fail "$lef has $pins pins for $ports signal ports"
   }
   puts "wrote $lef, $pins pins"

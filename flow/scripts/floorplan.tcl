@@ -1,7 +1,7 @@
 source flow/scripts/settings.tcl
 load_libraries
 read_verilog $build/1_synth.v
-link_design dpd
+link_design $level
 read_sdc constraints/dpd_func.sdc
 
 # TIE CELLS
@@ -56,10 +56,9 @@ puts [format "cell area %.0f um2, macro area %.0f um2" $cell_area $macro_area]
 # (under 1 um deep) their access on Metal2 to Metal4 ahead of the first cells, and 15 um between the
 # cells and rails of abutted instances.
 #
-# The outline is frozen with the RTL: 4,056 sites wide, 1,946.88 x 1,297.92 um, the smallest that gave
-# the frozen netlist (800,325 um2 of cells and 511,413 um2 of macros) 53% over the core. The derivation
-# below still runs and is printed, so that a later netlist shows what it would need, but the die stays.
-set frozen_sites 4056
+# The die is the smallest such outline that gives the netlist 53% over the core. Once a level's RTL
+# is frozen its width in sites is kept in the level's settings, and the derivation is only printed,
+# so that a later netlist shows what it would need.
 set target_utilization 0.53
 set margin_x [expr {16 * $site_width}]
 set margin_y [expr {2 * $row_height}]
@@ -80,9 +79,16 @@ while 1 {
   }
   incr sites
 }
-puts [format "53%% starting utilization would need %d sites (%.2f x %.2f um); the frozen outline has %d" \
-  $sites $die_width $die_height $frozen_sites]
-lassign [outline $frozen_sites] die_width die_height core_width rows core_height
+if {$frozen_sites eq ""} {
+  set die_sites $sites
+  puts [format "53%% starting utilization needs %d sites (%.2f x %.2f um); $level has no frozen outline yet" \
+    $sites $die_width $die_height]
+} else {
+  set die_sites $frozen_sites
+  puts [format "53%% starting utilization would need %d sites (%.2f x %.2f um); the frozen outline has %d" \
+    $sites $die_width $die_height $frozen_sites]
+}
+lassign [outline $die_sites] die_width die_height core_width rows core_height
 set core_top [expr {$margin_y + $core_height}]
 puts [format "die %.2f x %.2f um, core %.2f x %.2f um, %d rows, utilization %.2f%%" \
   $die_width $die_height $core_width $core_height $rows \

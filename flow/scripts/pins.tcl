@@ -1,7 +1,7 @@
 # PIN ORDER
-# flow/dpd.pins holds one line a pin, in order along each edge: pin, edge, layer and the offset of its
-# centre in um, from the die's west edge (south and north) or its south edge (west and east).
-set pin_file flow/dpd.pins
+# The level's pin file holds one line a pin, in order along each edge: pin, edge, layer and the offset
+# of its centre in um, from the die's west edge (south and north) or its south edge (west and east).
+set pin_file flow/$level.pins
 set die [$block getDieArea]
 set die_width [to_microns [$die xMax]]
 set die_height [to_microns [$die yMax]]
@@ -71,7 +71,7 @@ while {[gets $channel line] >= 0} {
   }
   lassign $line name edge layer offset
   if {$name ni $ports} {
-    utl::error FLW 21 "$pin_file line $number: $name is no port of dpd"
+    utl::error FLW 21 "$pin_file line $number: $name is no port of $level"
   }
   if {$name in $placed} {
     utl::error FLW 22 "$pin_file line $number: $name is placed twice"

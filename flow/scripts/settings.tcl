@@ -1,4 +1,6 @@
 set build $::env(BUILD)
+set level $::env(LEVEL)
+source flow/levels/$level.tcl
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set_thread_count $::env(THREADS)
 
@@ -214,7 +216,7 @@ proc check_constraints {} {
 }
 
 # STAGE REPORT
-# Area, slack at each corner, and the worst paths of a stage, in build/dpd/reports.
+# Area, slack at each corner, and the worst paths of a stage, in the build folder's reports.
 proc write_stage_report {stage} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
