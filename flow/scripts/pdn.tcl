@@ -43,8 +43,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -spacing [expr {$metal5_pitch / 2 - $metal5_width}] \
   -pitch $metal5_pitch -offset $metal5_offset -starts_with POWER
-add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -spacing [expr {$top_step - $top_width}] \
-  -pitch [expr {2 * $top_step}] -offset $top_offset -starts_with POWER
+# Each net's straps are counted out. As one VDD and VSS pattern, pdngen adds a VSS strap at the east end
+# wherever the centred pattern leaves it room inside the core, which breaks the mirror image.
+add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -pitch [expr {2 * $top_step}] -offset $top_offset \
+  -nets VDD -number_of_straps [expr {($top_count + 1) / 2}]
+add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -pitch [expr {2 * $top_step}] \
+  -offset [expr {$top_offset + $top_step}] -nets VSS -number_of_straps [expr {($top_count - 1) / 2}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
