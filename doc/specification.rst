@@ -246,6 +246,46 @@ carry soft placement blockages. Pins go only in the channels and on the free
 parts of the west and east edges, since the macros block Metal1 to Metal4.
 Signals use Metal1 to Metal5.
 
+Outline of the 32-bin level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 32-bin level ``dpd32`` is floorplanned by the same scripts and rules,
+chosen with ``make LEVEL=dpd32``. Only its two table banks differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - area (um2)
+   * - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - 4
+     - 318,880
+   * - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - 2
+     - 301,300
+
+Its RTL is not frozen yet, so the floorplan stage sizes the die from the
+netlist that it is given, and ``flow/levels/dpd32.tcl`` takes the width in
+sites at the level's freeze. The first synthesis at 32 bins gives:
+
+- 1,021,596 um2 of standard cells (ABC's buffers removed, tie cells added,
+  scan flops) and 620,180 um2 of macros;
+- core area needed at 53%: (1,021,596 + 620,180) / 0.53 = 3,097,691 um2;
+- 4,536 sites wide: core 2,161.92 x 1,436.40 um (380 rows, 3,105,382 um2,
+  52.87% starting utilization);
+- die 2,177.28 x 1,451.52 um, 3,160,365 um2.
+
+The strips keep dpd's order and orientation. The table banks are 219.77 um
+deep, so the north table bank stands eight rows lower than the capture
+banks, and each pin channel between the second single-port bank and the
+table bank is 612.5 um wide, with the pins at the same pitch in its middle.
+The west and east pins sit at mid height as in ``dpd``, from 712.32 to
+739.20 um.
+
 Clock tree
 ----------
 

@@ -321,10 +321,20 @@ beside this file.
      - TM2.c (pending)
      - 905,279
 
+   * - dpd32, first placement (``make place LEVEL=dpd32``)
+     - ``083372d`` with the pin file and configuration committed after it
+     - placement; floorplan check, planted faults and early sign-off pass
+     - -1.390 (estimate, no repair)
+     - -134.225
+     - -0.525 (ideal clocks)
+     -
+     -
+     - 1,085,648
+
 The flow's own figures (first route, rebuild) come from its estimate of the
 extracted parasitics; the sign-off figures from the command's own
 extraction. The layout picture ``layout.png`` is of release 1.2's ``8_fill``,
-with fill hidden; the working build of ``4c5d800`` gave the same picture byte for byte. Records: ``synth_time_bins.rst``, ``signoff_run1.rst``,
+with fill hidden; the working build of ``4c5d800`` gave the same picture byte for byte. Records: ``synth_time_bins.rst``, ``dpd32_place.rst``, ``signoff_run1.rst``,
 ``signoff_run2.rst``, ``signoff_run3.rst``, and ``own_checks.rst`` for the
 project's own checks on the signed-off database, ``eco_trial.rst``,
 ``clock_figures.rst`` for the clock tree on the command's parasitics,
