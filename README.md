@@ -96,4 +96,6 @@ The installed `signoff` command is the project's sign-off; only SIGNOFF PASS cou
 - Notes for chip integration (row, clocks, resets, scan, power, fill and density, views): `doc/integration.rst`
 - Formal proofs of the mutants that the bench cannot reach: `make formal`
 
+`LEVEL` selects the level, `dpd` by default: `make place LEVEL=dpd32` takes the 32-bin level through placement in `build/dpd32`, with its pin file `flow/dpd32.pins`, its settings `flow/levels/dpd32.tcl` and `signoff/dpd32.toml`. The 32-bin level has been placed, not routed (`runs/dpd32_place.rst`).
+
 Flow stages redo only when their inputs' content changes (a stamp beside each database). Threads are pinned by `THREADS` (default 8), so a rebuild repeats exactly.
