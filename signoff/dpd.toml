@@ -1,4 +1,4 @@
-include = ["signoff/dpd.limits.toml", "signoff/dpd_common.toml"]
+include = ["signoff/dpd.limits.toml", "signoff/block.toml", "signoff/dpd_common.toml"]
 
 # POWER
 # The pulse train at the shortest interval, from the edge that samples the first start strobe to the last

@@ -1,4 +1,4 @@
-include = ["signoff/dpd.limits.toml", "signoff/dpd_common.toml"]
+include = ["signoff/dpd.limits.toml", "signoff/block.toml", "signoff/dpd_common.toml"]
 
 # POWER AT IDLE
 # Loaded and configured, both clocks running, no pulse and no ring frame: 50 us inside the quiet 60 us.
