@@ -48,7 +48,7 @@ STAGE_SCRIPTS = flow/scripts/settings.tcl flow/levels/$(LEVEL).tcl constraints/d
 STAMP = python3 scripts/stage_stamp.py
 staged = $(STAMP) check $@ $^ || { $(1) && $(STAMP) write $@ $^; }
 
-.PHONY: test power-cases strap-currents own-checks check-four-state check-clock-tree views check-liberty check-abutment check-abutment-drc check-abutment-density scan-sim spef handoff flow-env synth floorplan pdn place cts grt route final gds eco fill fill-timing signoff ci-flow check-floorplan \
+.PHONY: check-released-netlist test power-cases strap-currents own-checks check-four-state check-clock-tree views check-liberty check-abutment check-abutment-drc check-abutment-density scan-sim spef handoff flow-env synth floorplan pdn place cts grt route final gds eco fill fill-timing signoff ci-flow check-floorplan \
   check-floorplan-rejects early pin-order pin-file committed-views check-lef formal clean
 
 # SYNTHESIS
@@ -340,6 +340,22 @@ flow-env:
 
 own-checks: check-floorplan check-four-state check-clock-tree check-liberty check-abutment check-abutment-drc \
   check-abutment-density scan-sim check-lef
+
+# EQUIVALENCE WITH THE RELEASED NETLIST
+# dpd's netlist from the current RTL against the one that release 1.2's database was built from, which is
+# synthesized again from its commit in a detached worktree.
+RELEASED_COMMIT = db01e63
+RELEASED = build/released
+check-released-netlist: build/dpd/1_synth.v
+	rm -rf $(RELEASED)
+	git worktree prune
+	git worktree add --detach $(RELEASED)/tree $(RELEASED_COMMIT)
+	$(MAKE) --no-print-directory -C $(RELEASED)/tree synth THREADS=$(THREADS) 2>&1 | tail -n 3
+	python3 scripts/netlist_equivalence.py --reference $(RELEASED)/tree/build/dpd/1_synth.v --netlist build/dpd/1_synth.v \
+	  --top dpd --liberty $(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib --models formal/sg13g2_slgcp_1.v \
+	  --blackbox $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+	  $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib 2>&1 | tee build/dpd/logs/released_netlist.log
+	git worktree remove --force $(RELEASED)/tree
 
 # FORMAL PROOFS
 # Mutants that change no port, memory pin or register in simulation are proved equal to the RTL here,

@@ -241,17 +241,50 @@ module dpd_droop
   assign done = (state == DRAIN) & (count == DRAIN_LAST);
 
   // BIN SELECT
-  always_comb begin
-    sum_selected_i = '0;
-    sum_selected_q = '0;
-    filter_selected_i = '0;
-    filter_selected_q = '0;
-    for (int t = 0; t < TIME_BINS; t++) begin
-      if (bin == BIN_W'(t)) begin
-        sum_selected_i = sums_i[t];
-        sum_selected_q = sums_q[t];
-        filter_selected_i = filters_i[t];
-        filter_selected_q = filters_q[t];
+  // Above 16 bins the select of one bin among all is too slow in front of
+  // the average and the sweep correction. The bin that the next cycle reads
+  // is selected a cycle ahead into registers instead. A sum is final before
+  // the divide starts, and a filter state before it is read, since each bin
+  // is written two cycles after its own read and never by the sweep.
+  if (WIDE) begin : g_select_ahead
+    logic [BIN_W-1:0]      ahead_bin;
+    logic signed [25:0]    ahead_sum_i;
+    logic signed [25:0]    ahead_sum_q;
+    logic signed [23:0]    ahead_filter_i;
+    logic signed [23:0]    ahead_filter_q;
+
+    always_comb begin
+      case (state)
+        FILTER: ahead_bin = (bin == BIN_W'(TIME_BINS - 1)) ? '0 : bin + BIN_W'(1);
+        SWEEP: ahead_bin = (entry == 4'd15) ? bin + BIN_W'(1) : bin;
+        default: ahead_bin = '0;
+      endcase
+    end
+
+    always_ff @(posedge update_clk) begin
+      ahead_sum_i <= sums_i[ahead_bin];
+      ahead_sum_q <= sums_q[ahead_bin];
+      ahead_filter_i <= filters_i[ahead_bin];
+      ahead_filter_q <= filters_q[ahead_bin];
+    end
+
+    assign sum_selected_i = ahead_sum_i;
+    assign sum_selected_q = ahead_sum_q;
+    assign filter_selected_i = ahead_filter_i;
+    assign filter_selected_q = ahead_filter_q;
+  end else begin : g_select
+    always_comb begin
+      sum_selected_i = '0;
+      sum_selected_q = '0;
+      filter_selected_i = '0;
+      filter_selected_q = '0;
+      for (int t = 0; t < TIME_BINS; t++) begin
+        if (bin == BIN_W'(t)) begin
+          sum_selected_i = sums_i[t];
+          sum_selected_q = sums_q[t];
+          filter_selected_i = filters_i[t];
+          filter_selected_q = filters_q[t];
+        end
       end
     end
   end
@@ -304,6 +337,7 @@ module dpd_droop
     logic signed [23:0]      group_next_q [GROUPS];
     logic [BIN_W-1:0]        group_bin [GROUPS];
     logic                    group_write [GROUPS];
+    logic                    group_valid [GROUPS];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -317,6 +351,7 @@ module dpd_droop
     assign group_next_q[0] = filter_next_q;
     assign group_bin[0] = filter_bin;
     assign group_write[0] = filter_write;
+    assign group_valid[0] = filter_valid;
 
     for (genvar g = 1; g < GROUPS; g++) begin : g_group
       logic                  in_group;
@@ -355,6 +390,7 @@ module dpd_droop
       assign group_next_q[g] = 24'(25'(copy_old_q) + copy_step_q);
       assign group_bin[g] = copy_bin;
       assign group_write[g] = copy_valid & ~update_abort;
+      assign group_valid[g] = copy_valid;
     end
   end
 
@@ -394,7 +430,13 @@ module dpd_droop
       localparam int GROUP = t / GROUP_BINS;
 
       assign load_sum = g_wide.sum_load & (previous_bin == BIN_W'(t));
+      logic filter_select;
+
+      // An abort closes the bin's clock rather than reaching the select of
+      // every filter bit, which at 32 bins would be 1,536 loads in its
+      // decision cycle. No sum loads while the filter runs.
       assign load_filter = g_wide.group_write[GROUP] & (g_wide.group_bin[GROUP] == BIN_W'(t));
+      assign filter_select = g_wide.group_valid[GROUP] & (g_wide.group_bin[GROUP] == BIN_W'(t));
     end else begin : g_load
       assign load_sum = eps_valid & (eps_bin == BIN_W'(t));
       assign load_filter = filter_write & (filter_bin == BIN_W'(t));
@@ -422,7 +464,7 @@ module dpd_droop
         if (!rst_n) begin
           filter_i <= '0;
           filter_q <= '0;
-        end else if (load_filter) begin
+        end else if (g_wide_load.filter_select) begin
           filter_i <= g_wide.group_next_i[GROUP];
           filter_q <= g_wide.group_next_q[GROUP];
         end

@@ -27,3 +27,8 @@ top = "dpd_tb"
 files = ["tb/dpd_tb_pkg.sv", "tb/dpd_tb.sv"]
 defines = ["DPD32"]
 plusargs = ["+test=workload"]
+
+# OUTLINE, fixed at RTL freeze and never grown
+[[goal]]
+figure = "die_area_um2"
+max = 3311225                       # 2,228.64 x 1,485.76 um: 1.5 wide by 1 tall at 53% starting utilization
