@@ -138,3 +138,77 @@ Not changed
 - Insertion delay and skew are measured by our own script over every
   register and memory clock pin, since the sign-off figures count registers
   only.
+
+Review of the 32-bin level
+--------------------------
+
+The section on ``dpd32`` was read against the requirements, its limits and
+the released ``dpd``, working the cases that change between 8 and 32 bins and
+between 256- and 512-word banks. Its findings carry the prefix 32- to keep
+them apart from the rows above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 32-D1
+     - Every bench file places ``dpd dut``, and ``dpd32``'s netlists hold no
+       module ``dpd``. The bench's memory models record pins for the 256x32
+       table macro only, so with 512x32 banks the bench fails in cycle 3.
+       Cases written at 32 bins under the old names would overwrite the
+       8-bin cases.
+     - serious
+     - One bench for both tops: the define ``DPD32`` selects ``dpd32`` as
+       ``dut`` and the folder ``tests/cases/dpd32``. A pin-recording model of
+       the 2P 512x32 sits beside the 256x32 one. The scan and four-state
+       benches select the top the same way.
+     - both levels' bench lists (twelve runs and the older workload each);
+       the 8-bin cases come out of the generator byte for byte; the bench
+       fails on a 512x32 model that records 8 address bits.
+   * - 32-D2
+     - The running sum (52 bits) and the filter result (48 bits) each load a
+       register in every bin, on ``dpd``'s slowest paths. At 32 bins each net
+       reaches 32 bins, and adding a stage would move the filter's timing.
+     - serious
+     - Above 16 bins: bin sums from the registered running sum, filter
+       inputs copied for each group of eight bins. Placement then showed the
+       bin select in front of the average and the sweep, and the abort into
+       every filter bit, so the selected bin is registered a cycle ahead and
+       the abort gates the bins' clocks. None of this is elaborated at 8
+       bins.
+     - ``runs/dpd32_place.rst`` (paths before and after); the bench's droop
+       read-back at 32 bins; ``make check-released-netlist``.
+   * - 32-D3
+     - At 32 bins the 8-bin shifts reach bins 0 to 15 only in the workload,
+       so half the table never adapts and the longest update is not run. The
+       last-bin run leaves exactly 32 samples in bin 31, so neither the
+       clamp nor the divider above ``2^BIN_SHIFT`` runs.
+     - serious
+     - Shifts chosen from the bin count: workload and pulse train at 5;
+       last bin 1,012 samples at 5 (20 in bin 31), 1,024 at 4 (528 in bin
+       31) and 40 at 0.
+     - ``tests/cases/dpd32``; the workload's ``update_cycles`` of 1,619;
+       coverage of ``dpd32``.
+   * - 32-R1
+     - The larger die has about 45% more clock sinks under the same 2.7 ns
+       insertion limit.
+     - moderate
+     - Same tree rules; measured by the own clock-tree check.
+     - ``make check-clock-tree LEVEL=dpd32``.
+   * - 32-R2
+     - 32-bin runs load four times the table through the ring and may break
+       the bench's 40 s budget.
+     - moderate
+     - Runs timed one by one; none needed shortening.
+     - the bench's total time in ``dpd32``'s sign-off run.
+
+Checked and found sound: the update bound at 32 bins (1,619 of 2,176
+cycles), address and bin-index widths, the ring's table and droop address
+ranges and the ID value, the 2P 512x32's clock-to-output and one-cycle
+access, pins on one Metal2 edge, the strips (1,519 um of macros) and the
+cell ceiling.

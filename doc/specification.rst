@@ -36,35 +36,46 @@ own 20 MHz clock, which daisy-chains the four instances.
 Size parameter
 --------------
 
-``TIME_BINS`` in ``rtl/dpd_pkg.sv`` sets the number of time-in-pulse bins,
-accepted from 8 to 32. The table holds ``32 * TIME_BINS`` entries, split
-across two two-port banks by the parity of the amplitude bin. Banks are
-256x32 up to 16 bins and 512x32 above. The droop state grows with the
-parameter (two 26-bit sums and two 24-bit filter states a bin), and it is the
-only logic that does.
+``TIME_BINS`` sets the number of time-in-pulse bins, accepted from 8 to 32.
+Each level sets it once, in its top: 8 in ``rtl/dpd.sv`` and 32 in
+``rtl/dpd32.sv``. The two tops share their ports and body
+(``rtl/dpd_ports.svh``, ``rtl/dpd_top.svh``), so both levels have the same
+instance names. The table holds ``32 * TIME_BINS`` entries, split across two
+two-port banks by the parity of the amplitude bin. Banks are 256x32 up to 16
+bins and 512x32 above. The droop state grows with the parameter (two 26-bit
+sums and two 24-bit filter states a bin), and with the register file's read
+path over it, it is the only logic that does.
 
 The plan set the parameter to the value whose first synthesis comes nearest
-the 32,000-cell estimate. Every value came out above it, so the block uses 8
-bins, and each bank is half used.
+the 32,000-cell estimate. Every value came out above it, so ``dpd`` uses 8
+bins, and each bank is half used. ``dpd32`` is the 32-bin level.
 
 .. list-table::
    :header-rows: 1
 
    * - ``TIME_BINS``
      - logic cells
+     - flops
      - logic area (um2)
    * - 8
-     - 46,891
-     - 675,846
+     - 46,834
+     - 6,058
+     - 675,553
    * - 16
      - 49,871
+     - 6,845
      - 734,774
-   * - 32
-     - about 55,000
-     - not recorded
+   * - 32, first synthesis
+     - 55,131
+     - 8,486
+     - 851,808
+   * - 32, frozen (``0cfa19d``)
+     - 62,856
+     - 8,845
+     - 926,404
 
 Cells are counted after synthesis without buffers, ties and macros; the
-record is in ``runs/``.
+records are in ``runs/``.
 
 Clocks and modes
 ----------------
@@ -246,46 +257,6 @@ carry soft placement blockages. Pins go only in the channels and on the free
 parts of the west and east edges, since the macros block Metal1 to Metal4.
 Signals use Metal1 to Metal5.
 
-Outline of the 32-bin level
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The 32-bin level ``dpd32`` is floorplanned by the same scripts and rules,
-chosen with ``make LEVEL=dpd32``. Only its two table banks differ:
-
-.. list-table::
-   :header-rows: 1
-
-   * - macro
-     - size (um)
-     - count
-     - area (um2)
-   * - RM_IHPSG13_1P_512x32_c2_bm_bist
-     - 416.64 x 191.34
-     - 4
-     - 318,880
-   * - RM_IHPSG13_2P_512x32_c2_bm_bist
-     - 685.49 x 219.77
-     - 2
-     - 301,300
-
-Its RTL is not frozen yet, so the floorplan stage sizes the die from the
-netlist that it is given, and ``flow/levels/dpd32.tcl`` takes the width in
-sites at the level's freeze. The first synthesis at 32 bins gives:
-
-- 1,021,596 um2 of standard cells (ABC's buffers removed, tie cells added,
-  scan flops) and 620,180 um2 of macros;
-- core area needed at 53%: (1,021,596 + 620,180) / 0.53 = 3,097,691 um2;
-- 4,536 sites wide: core 2,161.92 x 1,436.40 um (380 rows, 3,105,382 um2,
-  52.87% starting utilization);
-- die 2,177.28 x 1,451.52 um, 3,160,365 um2.
-
-The strips keep dpd's order and orientation. The table banks are 219.77 um
-deep, so the north table bank stands eight rows lower than the capture
-banks, and each pin channel between the second single-port bank and the
-table bank is 612.5 um wide, with the pins at the same pitch in its middle.
-The west and east pins sit at mid height as in ``dpd``, from 712.32 to
-739.20 um.
-
 Clock tree
 ----------
 
@@ -391,6 +362,122 @@ abutted instances keep legal spacing.
 The static drop limit is 3% of 1.2 V on each rail. The chip grid above the
 macro drops too, and the two add, so we give the block half of it: 1.5%
 (18 mV) on VDD and on VSS, tightened in the sign-off configuration.
+
+The 32-bin level
+----------------
+
+``dpd32`` is the same block at ``TIME_BINS`` = 32, for chips whose pulses need
+finer correction in time. Its ports, pin edges, clocks, modes, port budgets,
+pipeline and drive latency are those of ``dpd``, so a chip swaps one macro for
+the other in its netlist. Its configuration is ``signoff/dpd32.toml``, its
+design file ``designs/dpd32.json``, and ``make ... LEVEL=dpd32`` builds it
+into ``build/dpd32`` with the same scripts.
+
+What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``dpd``
+     - ``dpd32``
+   * - ID register
+     - 0x4450_0801
+     - 0x4450_2001
+   * - table entries (ring addresses)
+     - 256 (0x3000 to 0x30FF)
+     - 1,024 (0x3000 to 0x33FF)
+   * - droop registers
+     - 0x40 to 0x4F
+     - 0x40 to 0x7F
+   * - table banks
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - RM_IHPSG13_2P_512x32_c2_bm_bist (685.49 x 219.77 um)
+   * - bank address of entry ``(a, t)``
+     - ``t * 16 + (a >> 1)``, 8 bits
+     - ``t * 16 + (a >> 1)``, 9 bits
+   * - update budget after the last capture sample
+     - 1,024 + 256 + 128 = 1,408 cycles
+     - 1,024 + 1,024 + 128 = 2,176 cycles
+   * - outline
+     - 1,946.88 x 1,297.92 um
+     - 2,228.64 x 1,485.76 um
+
+At 32 bins the update takes replay (1,024 samples and a pipeline of about
+25 cycles), the divide (30), the filter (32) and the sweep (16 * 32 = 512),
+1,619 cycles in the bench's workload with all 32 bins reached, of the 2,176
+allowed. The 2P 512x32 gives its output 6.56 to 6.75 ns after the clock at
+slow, so its output registers sit at its pins as at 8 bins, and the drive
+latency is unchanged.
+
+Droop estimator above 16 bins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 8 bins the running sum and the filter result each load a register in
+every bin, and these were the slowest paths of ``dpd``. At 32 bins each of
+those nets reaches four times the registers, and the select of one bin among
+32 sits in front of the average and the sweep correction. Above 16 bins the
+estimator therefore changes in four ways, none of which is elaborated at 16
+bins or fewer, so ``dpd``'s netlist stays equal to release 1.2's:
+
+- The bin sums load from the registered running sum and its bin, a cycle
+  after the sample. No read sees the difference, since the filter reads
+  bin ``t``'s sum at E+30+``t``.
+- The filter's input registers (bin, average, old state) are copied for
+  each group of eight bins, and each copy computes the new state for its own
+  bins only. Group 0 is the original filter.
+- The sum and filter state of the bin that the next cycle reads are selected
+  into registers a cycle ahead. A sum is final before the divide starts, and
+  each bin's filter state is written two cycles after its own read and never
+  during the sweep, so the value selected ahead is the value that the
+  original select would give.
+- An abort closes a bin's clock gate in its decision cycle instead of
+  reaching the select of every filter bit.
+
+The filter's cycle timing is unchanged: old state read at E+31+``t``, new
+state at E+32+``t``, sweep from E+32+``TIME_BINS``, and an abort keeps the
+bins filtered by its edge.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows ``dpd``'s rule on ``dpd32``'s own frozen netlist (commit
+``0cfa19d``). The floorplan stage measured 1,104,394 um2 of standard cells
+(ABC's buffers removed, tie cells added, scan flops) and 620,180 um2 of
+macros:
+
+- core area needed at 53%: (1,104,394 + 620,180) / 0.53 = 3,253,913 um2;
+- the smallest 1.5:1 die on the 0.48 um site grid, with the same insets as
+  ``dpd``, that holds it is 4,643 sites wide: core 2,213.28 x 1,470.42 um
+  (389 rows, 3,254,451 um2, 52.99% starting utilization);
+- die 2,228.64 x 1,485.76 um, **3,311,224 um2**, held in
+  ``flow/levels/dpd32.tcl`` and as ``dpd32``'s die-area goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - area (um2)
+   * - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - 4
+     - 318,880
+   * - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - 2
+     - 301,300
+
+The strips keep ``dpd``'s order, orientation, channels, halos and pin
+windows. Each holds 1,519 um of macros. The capture banks stand by the
+north feedback pins, the waveform banks by the south drive pins, and one
+table bank in each strip faces the logic band. The table banks are 219.77 um
+deep, so the north table bank stands eight rows lower than the capture banks.
+The pin channel between the second single-port bank and the table bank
+takes the spare width, as at 8 bins, with the pins at the same pitch in its
+middle. The west and east pins sit at mid height, each east pin at its west
+partner's offset.
 
 Verification
 ------------

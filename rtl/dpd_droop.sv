@@ -493,4 +493,9 @@ module dpd_droop
     assign droop_f[48*t +: 48] = {filter_i, filter_q};
   end
 
+  // SUMS APART FROM THE FILTER
+  // Above 16 bins a bin's clock gate alone keeps a sum load from writing its
+  // filter, so no error sample may arrive once the sequence has started.
+  always_ff @(posedge clk) assert (!(eps_valid === 1'b1 && state !== IDLE));
+
 endmodule
