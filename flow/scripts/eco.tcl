@@ -12,7 +12,17 @@ remove_fillers
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 global_route -start_incremental
-estimate_parasitics -global_routing
+
+# The repair of the global route stage works before its incremental route starts, so the stored routes of
+# the nets that it changed can miss a pin, and a timing repair that builds its trees from global routes
+# stops on such a net (RSZ-0074 on dpd32's net23078, whose guides reach 7 of its 8 loads; routing
+# globally again here did not mend them). The 32-bin level times the nets that the round changes from
+# placement trees instead. dpd keeps the round that it was released with.
+if {$level eq "dpd32"} {
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -global_routing
+}
 foreach corner {slow fast} {
   set spef [glob -nocomplain $::env(ECO_SPEF_DIR)/${corner}_*.spef]
   if {[llength $spef] != 1} {
@@ -130,7 +140,11 @@ set channel [open $routed_spef]
 set routed_text [read $channel]
 close $channel
 global_route -start_incremental
-estimate_parasitics -global_routing
+if {$level eq "dpd32"} {
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -global_routing
+}
 dict for {corner scale} $::capacitance_scale {
   if {[regsub {\*C_UNIT 1 PF} $routed_text "*C_UNIT $scale PF" scaled] != 1} {
     utl::error FLW 6 "$routed_spef has no capacitance unit of 1 PF"
