@@ -48,7 +48,7 @@ STAGE_SCRIPTS = flow/scripts/settings.tcl flow/levels/$(LEVEL).tcl constraints/d
 STAMP = python3 scripts/stage_stamp.py
 staged = $(STAMP) check $@ $^ || { $(1) && $(STAMP) write $@ $^; }
 
-.PHONY: check-released-netlist test power-cases strap-currents own-checks check-four-state check-clock-tree views check-liberty check-abutment check-abutment-drc check-abutment-density scan-sim spef handoff flow-env synth floorplan pdn place cts grt route final gds eco fill fill-timing signoff ci-flow check-floorplan \
+.PHONY: check-released-netlist test test-level power-cases strap-currents own-checks check-four-state check-clock-tree views check-liberty check-abutment check-abutment-drc check-abutment-density scan-sim spef handoff flow-env synth floorplan pdn place cts grt route final gds eco fill fill-timing signoff ci-flow check-floorplan \
   check-floorplan-rejects early pin-order pin-file committed-views check-lef formal clean
 
 # SYNTHESIS
@@ -386,12 +386,16 @@ formal:
 	done; exit $$failed
 
 # TEST
-# What CI runs: the model's tests and the strap current script's, the bench with coverage and mutants,
-# and the flow through placement.
+# What CI runs: the model's tests and the strap current script's, then for each level the bench with
+# coverage and mutants, and the flow through placement.
 test:
-	mkdir -p $(BUILD)/logs
 	python3 -m pytest -q tests/test_model.py tests/test_strap_currents.py
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/ci/function
+	$(MAKE) test-level LEVEL=dpd
+	$(MAKE) test-level LEVEL=dpd32
+
+test-level:
+	mkdir -p $(BUILD)/logs
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/ci/$(LEVEL)
 	$(MAKE) ci-flow
 	$(MAKE) check-four-state FINAL_NETLIST=$(BUILD)/1_synth.v
 
