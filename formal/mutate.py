@@ -4,7 +4,9 @@ import sys
 from pathlib import Path
 
 # Each mutant the bench cannot reach: its RTL file, the one text that the mutation changes, and the
-# module copies that must be renamed so that the mutant sits beside the original in one proof.
+# module copies that must be renamed so that the mutant sits beside the original in one proof. A copy
+# is named after its module with the suffix _mutant, or with the mutant's own suffix where another
+# mutant already changes the same file.
 MUTANTS = {
     "reset_sync": {
         "files": {"dpd_reset_sync.sv": ("assign mem_stop = ~pin_synced & ~scan_mode;",
@@ -18,7 +20,15 @@ MUTANTS = {
         "files": {"dpd_queue_flush.sv": ("assign ring_clear = request & acknowledge_ring;",
                                          "assign ring_clear = request;"),
                   "dpd_ring_bridge.sv": ("  dpd_queue_flush u_flush (", "  dpd_queue_flush_mutant u_flush ("),
-                  "dpd.sv": ("  dpd_ring_bridge u_bridge (", "  dpd_ring_bridge_mutant u_bridge (")},
+                  "dpd.sv": ("  dpd_ring_bridge u_bridge (", "  dpd_ring_bridge_mutant u_bridge ("),
+                  "dpd32.sv": ("  dpd_ring_bridge u_bridge (", "  dpd_ring_bridge_mutant u_bridge (")},
+    },
+    "droop_select": {
+        "suffix": "select_mutant",
+        "files": {"dpd_droop.sv": ("      assign filter_select = g_wide.group_valid[GROUP] & "
+                                   "(g_wide.group_bin[GROUP] == BIN_W'(t));\n",
+                                   "      assign filter_select = g_wide.group_valid[GROUP] & "
+                                   "((g_wide.group_bin[GROUP] == BIN_W'(t)) | (t == 29));\n")},
     },
 }
 
@@ -36,7 +46,9 @@ def main():
     arguments = parser.parse_args()
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
+    written = set()
     for name, mutant in MUTANTS.items():
+        suffix = mutant.get("suffix", "mutant")
         for file_name, (old, new) in mutant["files"].items():
             text = inline_includes(Path(arguments.rtl), (Path(arguments.rtl) / file_name).read_text())
             if text.count(old) != 1:
@@ -46,9 +58,14 @@ def main():
             if text.count("module %s" % module) != 1:
                 print("FAIL %s: module %s not found once in %s" % (name, module, file_name))
                 return 1
-            text = text.replace(old, new).replace("module %s" % module, "module %s_mutant" % module)
-            (out / (module + "_mutant.sv")).write_text(text)
-            print("%s: %s_mutant.sv written" % (name, module))
+            copy = "%s_%s" % (module, suffix)
+            if copy in written:
+                print("FAIL %s: %s is written by another mutant too" % (name, copy))
+                return 1
+            written.add(copy)
+            text = text.replace(old, new).replace("module %s" % module, "module %s" % copy)
+            (out / (copy + ".sv")).write_text(text)
+            print("%s: %s.sv written" % (name, copy))
     return 0
 
 
