@@ -364,10 +364,11 @@ FORMAL = build/formal
 # Longest first, so that the two jobs end close together. A proof task runs its base case and its
 # induction at once, so two jobs take four threads.
 FORMAL_JOBS = 2
-FORMAL_PROOFS = flush_whole:whole droop_count:equal reset_sync:functional reset_sync:scan reset_sync:shift \
-  reset_sync:shift_entry reset_sync:shift_resets_free droop_count:differs flush_whole:inside flush_clear:equal \
-  flush_clear:differs flush_readers:ring flush_readers:regfile flush_readers:access flush_readers:loose_ring \
-  flush_readers:loose_access
+FORMAL_PROOFS = droop_count:equal32 droop_select:equal flush_whole:whole32 flush_whole:whole droop_count:equal \
+  reset_sync:functional reset_sync:scan reset_sync:shift reset_sync:shift_entry reset_sync:shift_resets_free \
+  droop_count:differs droop_count:differs32 droop_select:free_input droop_select:test_enable \
+  droop_select:assertion flush_whole:inside flush_whole:inside32 flush_clear:equal flush_clear:differs \
+  flush_readers:ring flush_readers:regfile flush_readers:access flush_readers:loose_ring flush_readers:loose_access
 
 formal:
 	mkdir -p $(FORMAL)
@@ -376,6 +377,8 @@ formal:
 	  cat $(FORMAL)/mutate.log; exit $$status
 	python3 formal/registers.py --out $(FORMAL)/src/dpd_registers.svh > $(FORMAL)/registers.log 2>&1; status=$$?; \
 	  cat $(FORMAL)/registers.log; exit $$status
+	python3 formal/registers.py --design designs/dpd32.json --out $(FORMAL)/src/dpd32_registers.svh \
+	  > $(FORMAL)/registers32.log 2>&1; status=$$?; cat $(FORMAL)/registers32.log; exit $$status
 	printf '%s\n' $(FORMAL_PROOFS) | xargs -P $(FORMAL_JOBS) -I PROOF sh -c 'name=$${1%%:*}; task=$${1##*:}; \
 	  sby -f -d $(FORMAL)/$${name}_$$task formal/$$name.sby $$task > $(FORMAL)/$${name}_$$task.log 2>&1; \
 	  echo $$? > $(FORMAL)/$${name}_$$task.rc' sh PROOF

@@ -23,7 +23,18 @@ module flush_whole_proof (
   logic        drv_valid [2];
   logic [7:0]  scan_out [2];
 
-  dpd original (
+  // LEVEL
+`ifdef LEVEL32
+`define LEVEL dpd32
+`define LEVEL_MUTANT dpd32_mutant
+`define LEVEL_REGISTERS "dpd32_registers.svh"
+`else
+`define LEVEL dpd
+`define LEVEL_MUTANT dpd_mutant
+`define LEVEL_REGISTERS "dpd_registers.svh"
+`endif
+
+  `LEVEL original (
     .core_clk(core_clk),
     .ring_clk(ring_clk),
     .core_rst_n(core_rst_n),
@@ -47,7 +58,7 @@ module flush_whole_proof (
     .scan_out(scan_out[0])
   );
 
-  dpd_mutant mutant (
+  `LEVEL_MUTANT mutant (
     .core_clk(core_clk),
     .ring_clk(ring_clk),
     .core_rst_n(core_rst_n),
@@ -189,7 +200,7 @@ module flush_whole_proof (
 `define REGISTER(path) assume (`SAME(path));
   always_comb begin
     if (start) begin
-`include "dpd_registers.svh"
+`include `LEVEL_REGISTERS
 `ifdef FLUSH_UNDER_WAY
       // a flush requested and seen by the core side, with a ring edge due, which reaches the difference
       // at once
@@ -277,7 +288,7 @@ module flush_whole_proof (
 `ifndef BRIDGE_OUTPUTS
 `define REGISTER(path) assert (`SAME(path));
   always_comb begin
-`include "dpd_registers.svh"
+`include `LEVEL_REGISTERS
     assert (`SAME(u_core.u_capture.u_gate.gclk) && `SAME(u_regfile.u_register_gate.gclk));
   end
 `undef REGISTER
