@@ -743,6 +743,57 @@ At idle the largest part is the free clock branch's 111 tree buffers,
 2.65 mW (``runs/power.rst``). Glitch power is left out, since the activity
 comes from a simulation without cell delays.
 
+The 32-bin macro ``dpd32``
+--------------------------
+
+``dpd32`` is the same block at 32 time bins, for pulses that need finer
+correction in time. It has exactly ``dpd``'s ports, pin edges, clocks,
+modes, resets, scan controls and port budgets, and the same drive latency
+(14 cycles from the start strobe), so a chip can place either macro in the
+same netlist position. A row may not mix them, since their outlines and pin
+offsets differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``dpd``
+     - ``dpd32``
+   * - outline (um)
+     - 1,946.88 x 1,297.92
+     - 2,228.64 x 1,485.76
+   * - table banks
+     - two RM_IHPSG13_2P_256x32_c2_bm_bist
+     - two RM_IHPSG13_2P_512x32_c2_bm_bist
+   * - ID register (``0x00``)
+     - 0x4450_0801
+     - 0x4450_2001
+   * - table entries, ring addresses
+     - 256, 0x3000 to 0x30FF
+     - 1,024, 0x3000 to 0x33FF
+   * - droop registers
+     - 0x40 to 0x4F
+     - 0x40 to 0x7F
+   * - update after the last capture sample, limit / measured
+     - 1,408 / 1,211 cycles
+     - 2,176 / 1,619 cycles
+   * - shortest pulse interval with adaptation (1,024 samples)
+     - 2,447 cycles
+     - 3,215 cycles
+   * - pin order
+     - ``views/dpd_pin_order.txt``
+     - ``flow/dpd32.pins``, the views once released
+
+The pins follow the same rules on the larger die: the south pins sit in the
+channel between the second waveform bank and the table bank, the feedback
+pins in the north channel, and the west and east pins at mid height, each
+east pin at its west partner's offset. The ring host must write and read
+four times the table through the ring, and the larger update budget sets
+the shortest interval of the PRT schedule at which the tables are current.
+
+``dpd32`` is not released yet. Its views, power, IR drop and strap currents
+will come from its whole sign-off run and are not given here.
+
 Open items
 ----------
 

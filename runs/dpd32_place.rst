@@ -1,82 +1,123 @@
-First placement of the 32-bin level
-===================================
+Placement of the 32-bin level and its RTL freeze
+================================================
 
-The 32-bin level ``dpd32`` was taken through synthesis, floorplan, power grid
-and placement with ``make synth floorplan pdn place LEVEL=dpd32 THREADS=4``,
-on its first synthesis (115,437 cells with ABC's buffers, two 2P 512x32 and
-four 1P 512x32 banks). The floorplan stage sized the die by dpd's rule (see
-the specification, Outline of the 32-bin level): 4,536 sites,
-2,177.28 x 1,451.52 um, 52.87% starting utilization.
-
-Grid fault
-----------
-
-The first run failed ``make check-floorplan``::
-
-    FAIL supply straps mirrored about the centre line: 1 faults
-      VSS strap at x 2166.64 um has no VSS mirror image
-
-The rule asks for an odd number of TopMetal1 straps centred on the core. On
-dpd32's 2,161.92 um core the widest odd count is 107, which leaves 20.96 um
-at each end. pdngen laid the VDD and VSS pattern from the west offset until
-the core ran out and drew one more VSS strap 1 um past the east edge of the
-core, 108 in all. On dpd the margin is 5.76 um and no strap is added. The
-grid now gives each net its own stripe with its count (54 VDD and 53 VSS on
-dpd32, 49 and 48 on dpd), and the check passes with 107 straps. dpd's
-``3_pdn`` and ``4_place`` databases from the release 1.2 netlist write the
-same DEF as release 1.2's, byte for byte.
-
-Placement
----------
+``dpd32`` was placed three times before its RTL was frozen, each time with
+``make synth floorplan pdn place LEVEL=dpd32`` on the RTL of the moment, the
+die sized by ``dpd``'s rule from that netlist. Timing is at slow from
+placement estimates with ideal clocks, before the clock tree stage's repair.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - dpd32
-     - dpd (release 1.2 netlist)
-   * - cells after repair
-     - 69,868
-     - 57,767
-   * - cell area (um2)
-     - 1,085,648
-     - 843,703
-   * - utilization, floorplan / placed
-     - 52.87% / 54.93%
-     - 53.02% / 54.75%
-   * - setup at slow, worst / total (ns)
+   * - RTL
+     - die (um)
+     - slow setup worst / total (ns)
+     - worst core_clk path
+   * - first synthesis (``1ea047d``)
+     - 2,177.28 x 1,451.52
      - -1.390 / -134.225
-     - +0.439 / 0
-   * - hold at slow and fast, worst (ns)
-     - -0.525 / -0.225
-     - -0.582 / -0.244
-   * - placer's weighted routing congestion
-     - 1.0134
-     - 1.0556
-   * - scan chains (core_clk, ring_clk flops)
-     - 7 of 1,079 to 1,080, 1 of 929
-     - 7 of 732 to 733, 1 of 929
+     - ``inst_id[1]`` to ``u_core.u_droop.g_bin[17].filter_i[11]``
+   * - bin sums and filter groups (``9db9608``)
+     - 2,177.28 x 1,451.52
+     - -0.882 / -53.263
+     - ``u_core.u_droop.bin[4]`` to ``u_core.u_droop.average_i[0]``
+   * - selection ahead and abort by clock (``0cfa19d``, frozen)
+     - 2,228.64 x 1,485.76
+     - -1.631 / -93.819
+     - ``u_core.u_tbus.tbus_out[2]`` to ``u_core.u_wave0.data_pin[24]``, -0.636
 
-Timing is from placement estimates with ideal clocks, before any timing
-repair, which the flow first runs after the clock tree. The worst paths:
+First placement
+---------------
 
-- ``inst_id[1]`` to ``u_core.u_droop.g_bin[17].filter_i[11]``, -1.390 ns,
-  and the filter registers of bins 17 and 22 after it. The strap is bounded
-  by its 8.68 ns ``set_max_delay`` alone. Its input buffer (``sg13g2_buf_1``)
-  drives 0.25 pF at 1.5 ns of slew, and the path runs through the droop
-  filter's load enable, which reaches every bin.
-- ``u_bridge.reg_request[34]`` to ``u_bridge.u_response.ring_data[9]``,
-  -0.591 ns, the ring's read path over the droop state.
-- ``u_core.u_tbus.tbus_out[3]`` to the same filter registers, -0.507 to
-  -0.406 ns.
+The worst paths ran into the droop filter's registers in every bin. The
+strap ``inst_id`` (bounded only by its 8.68 ns maximum delay) and the timing
+bus register decide a pulse start, which aborts an update, and the abort
+reached the load enable of every filter bit. The running sum into every
+bin's sum followed. These are the paths of the design review's finding
+32-D2. The bins now load their sums from the registered running sum a cycle
+late, and the filter's input registers are copied for each group of eight
+bins (``9db9608``).
 
-These are the paths that the design review of the derivative named (D2).
-The report also lists nine pins at 2.52 ns of slew against a
-2.51 ns limit. ``make ci-flow LEVEL=dpd32`` passed: the floorplan check,
-the three planted faults and ``signoff run --early`` (SIGNOFF PARTIAL, lock,
-exceptions, constrained and sdc passed). The four-state simulation passed on
-the synthesized netlist.
+Second placement
+----------------
 
-Not done: the clock tree, routing and sign-off of dpd32, and the bench, which
-does not run on dpd32 yet. Its sign-off configuration holds only what the
-early run needs.
+The filter paths left the list. Of 163 violating core_clk endpoints, all but
+four were in the droop estimator::
+
+    u_core.u_droop.g_wide.g_group.copy_average_i   48 endpoints, worst -0.87
+    u_core.u_droop.g_wide.g_group.copy_average_q   46
+    u_core.u_droop.sweep_delta                     21
+    u_core.u_droop.average_i / average_q           31, worst -0.882
+    u_core.u_droop.g_bin[*].filter_q               13
+    u_bridge.u_response.ring_data                   4
+
+The worst path decodes ``bin`` (1.30 ns in one ``sg13g2_nand3_1`` at 1.39 ns
+of slew), selects one of 32 bin sums and shifts it into the average. The
+sweep correction has the same select in front of it. So the sum and filter
+state of the bin that the next cycle reads are now selected into registers
+a cycle ahead, and an abort closes the bins' clock gates instead of reaching
+every filter bit's select (``0cfa19d``). Both keep the filter's cycle
+timing, and the bench's droop read-back passes at 32 bins.
+
+Third placement and freeze
+--------------------------
+
+No droop path is left among the 65 violating endpoints. What remains is the
+start decode into the waveform banks' pin registers (``data_pin``,
+``address_pin``), through cells that placement leaves unsized: one
+``sg13g2_nand3b_1`` takes 1.69 ns at 1.56 ns of slew. ``dpd`` has the same
+paths, and the clock tree stage's repair sizes them. The RTL and the outline
+were frozen at ``0cfa19d``.
+
+The frozen netlist through the clock tree and global route, in the same
+build (``make views ... LEVEL=dpd32 THREADS=8``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - slow setup worst / total (ns)
+     - hold slow / fast worst (ns)
+     - core_clk insertion / skew at slow (ns)
+     - utilization
+   * - clock tree, after repair
+     - -0.136 / -1.977
+     - +0.181 / +0.029
+     - 2.669 / 0.507
+     - 58.44%
+   * - global route, before repair
+     - -3.324 / -277.863
+     - +0.071 / -0.028
+     - 
+     - 
+   * - global route, after repair
+     - -0.373 / -13.866
+     - +0.177 / +0.050
+     - 2.582 / 0.426
+     - 58.57%
+
+Global routing ends with no overflow (Metal2 56%, Metal3 52%, Metal4 and
+Metal5 24% and 23% used). The worst path after global route runs from a
+filter group's copied input (``g_group[1].copy_old_q[0]``) through the
+filter's subtract, shift and add into ``g_bin[9].filter_q[22]``. Its logic
+takes 8.06 ns, and the launching clock arrives 0.433 ns after the capturing
+one. This is within 5% of the period (0.434 ns) before detailed routing, and
+the ECO round on the command's extraction repairs setup further.
+
+The clock insertion delay is 2.58 ns at global route against the 2.7 ns
+limit, with 7,924 sinks against ``dpd``'s 5,137. The latest registers are
+those of the droop bins, behind their own gates. The margin is smaller than
+the plan's 2.4 ns aim; the own clock check on the command's extraction
+decides it.
+
+The pin channel between the second single-port bank and the table bank
+takes the spare width of each strip (612 um at the first placement), as at
+8 bins, and carries a soft blockage over its whole width. The placement
+picture shows the cells filling the band between the strips, with the
+channels empty.
+
+A grid fault came up at the first floorplan and was fixed: pdngen laid the
+VDD and VSS pattern from the west and drew one more VSS strap 1 um past the
+east edge of the core, 108 in all, which failed the mirror check. Each net
+now gets its own stripe with its own count (54 VDD and 53 VSS on that die,
+49 and 48 on ``dpd``).

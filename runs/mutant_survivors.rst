@@ -285,3 +285,52 @@ of 22 in 149 s, each from three random starts and from all ones; the read
 delay came out at 52 cycles there too. Not run here: the flow through
 placement of ``make test``, and the whole sign-off. The command still lists
 23, 29 and 93 as survivors, since the proofs stand outside it.
+
+The 32-bin level
+----------------
+
+The sign-off mutant run of ``dpd32`` on its frozen RTL (``0cfa19d``, with
+``--only lock,design,bench,coverage,mutants``) caught 28 of 30 and 18 of 20
+and left four survivors. The bench's coverage of ``dpd32`` is 99.734% of
+lines and 98.942% of branches. Each survivor now has a proof in ``make
+formal`` with a task that must fail and does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - proof
+   * - 24
+     - ``dpd_reset_sync.sv``, ``scan_mode`` stuck at 0 in ``mem_stop``
+     - ``reset_sync`` tasks; the unit has no size parameter and is placed
+       by the same top body at both levels, so the 8-bin proof covers it
+   * - 29
+     - ``dpd_queue_flush.sv``, ``acknowledge_ring`` stuck at 1
+     - ``flush_whole:whole32`` on the whole ``dpd32`` (7 min 52 s), with
+       ``inside32`` failing as it must
+   * - 92
+     - ``dpd_droop.sv``, count bit 2 inverted on abort
+     - ``droop_count:equal32`` (39 min 11 s), comparing also the registers
+       that exist only above 16 bins; ``differs32`` fails
+   * - 108
+     - ``dpd_droop.sv``, bin 29's filter select with its bin compare stuck
+       at 1
+     - ``droop_select:equal`` (36 min 20 s); ``free_input``,
+       ``test_enable`` and ``assertion`` fail as they must
+
+Mutant 108 is equal only because a bin's filter registers are clocked
+through the bin's gate, which a sum load opens, and no sum loads while the
+filter runs. The proof assumes what the RTL asserts at the end of
+``dpd_droop.sv`` (no error sample once the sequence has left IDLE) and that
+``scan_en`` is 0, as the functional constraints and the sign-off's scan
+entry hold it. The task ``free_input`` shows that the mutant differs
+without the first assumption, from a state that one error sample during the
+filter's pass over group 3 leaves (the trace from reset to that state was
+not searched to the end), ``test_enable`` that it differs with ``scan_en``
+free, and ``assertion`` that the RTL's check fires when a sample arrives
+after the start. So the equality of 108 rests on the bench's assertion for
+the block as a whole, which held in every run at both levels; no proof of
+the whole block covers it. ``make formal`` exits 0 and now takes 50 min
+40 s on two jobs, nearly all of it the two 32-bin droop proofs. The command
+still lists the four as survivors, since the proofs stand outside it.
