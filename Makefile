@@ -393,8 +393,8 @@ formal:
 # coverage and mutants, and the flow through placement.
 test:
 	python3 -m pytest -q tests/test_model.py tests/test_strap_currents.py
-	$(MAKE) test-level LEVEL=dpd
-	$(MAKE) test-level LEVEL=dpd32
+	$(MAKE) test-level LEVEL=dpd BUILD=build/dpd
+	$(MAKE) test-level LEVEL=dpd32 BUILD=build/dpd32
 
 test-level:
 	mkdir -p $(BUILD)/logs

@@ -121,3 +121,50 @@ VDD and VSS pattern from the west and drew one more VSS strap 1 um past the
 east edge of the core, 108 in all, which failed the mirror check. Each net
 now gets its own stripe with its own count (54 VDD and 53 VSS on that die,
 49 and 48 on ``dpd``).
+
+Pin order on the frozen outline and the ECO round
+-------------------------------------------------
+
+The committed pin order ``flow/dpd32.pins`` had been written by the pin
+rules on the outline of the first placement. On the frozen outline the
+south pins were no longer centred in their channel nor the west and east
+pins at mid height. Written again by the same rules (``make pin-file
+LEVEL=dpd32``), the south pins move 26 um east and the west and east pins
+17 um up. The flow was run again from the floorplan on the frozen netlist
+with the new order (``make ... LEVEL=dpd32 BUILD=build/dpd32b THREADS=8``,
+then moved to ``build/dpd32``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - old pin order
+     - new pin order
+   * - placement, setup worst / total (ns)
+     - -1.631 / -93.819
+     - -0.410 / -12.969
+   * - clock tree, after repair
+     - -0.136 / -1.977
+     - -0.120 / -0.459
+   * - global route, before repair
+     - -3.324 / -277.863
+     - -1.140 / -163.391
+   * - global route, after repair
+     - -0.373 / -13.866
+     - -0.170 / -1.055
+   * - fast hold after global route (ns)
+     - +0.050
+     - +0.050
+   * - core_clk insertion / skew at global route (ns)
+     - 2.582 / 0.426
+     - 2.643 / 0.393
+
+The database with the old pin order went on through detailed routing (0
+violations after four iterations, 33 antenna nets mended) into the ECO
+round, where it showed the round's fault on this level: its setup repair
+stopped with RSZ-0074 on a net whose stored guides miss one of its loads.
+With the changed nets timed from placement trees, the round repaired 685
+endpoints on the command's extraction from -0.392 ns to +0.013 ns at slow
+(61 cells resized, 15 buffers, 14 pin swaps), short of its 0.1 ns margin,
+and fast hold from -0.056 ns to +0.050 ns with 113 buffers. That trial was
+stopped during the round's routing, since its pin order was stale.

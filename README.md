@@ -1,8 +1,20 @@
 # Oranmore-DPD predistorter macro
 
-`dpd` is the pulse-to-pulse transmit predistorter of one weather-radar exciter channel, a hard macro on IHP SG13G2 at 115.2 MHz, placed four times in an abutted row. It plays a stored waveform, multiplies each sample by a complex gain looked up by amplitude and time in the pulse, captures the amplifier feedback and adapts the table between pulses. Eight time bins, 46,832 logic cells (release 1.2) and six SRAMs.
+`dpd` is the pulse-to-pulse transmit predistorter of one weather-radar exciter channel, a hard macro on IHP SG13G2 at 115.2 MHz, placed four times in an abutted row. It plays a stored waveform, multiplies each sample by a complex gain looked up by amplitude and time in the pulse, captures the amplifier feedback and adapts the table between pulses. Eight time bins, 46,832 logic cells (release 1.2) and six SRAMs. `dpd32` is the same block at 32 time bins, with two-port 512x32 table banks, built from the same RTL and scripts as a second level (`make ... LEVEL=dpd32`).
 
 ![layout](runs/layout.png)
+
+## State at this commit
+
+`dpd` stays as released in 1.2 (below). The RTL now sets the time-bin count in each level's top: `dpd`'s synthesized netlist is proved equal to release 1.2's (`make check-released-netlist`), and its rebuild on the two-level flow gives release 1.2's DEF at every stage, its GDS apart from date records, its picture and its views apart from the source commit line (`runs/dpd_two_levels.rst`). Its whole sign-off was not run again at this commit.
+
+`dpd32` (release 1.3 in progress) has its RTL and outline frozen at `0cfa19d` and has been built through DPD32_STAGE. Its whole sign-off, own checks on the final database, views, power and release run are still to come; the figures in its table are the flow's and the function checks', not the sign-off command's.
+
+| `dpd32` target | limit | measured | run |
+|---|---|---|---|
+DPD32_TABLE
+
+## Release 1.2 of `dpd`
 
 **Release 1.2** is the database `8_fill` built from commit `db01e63`: the RTL of `bc628ee`, which stops each unit's clock while it is idle (96.1% of the registers behind a gate, 72.3% in 1.1) and keeps the memories' read and write enables low between accesses; a clock tree with `sg13g2_buf_8` leaves; an ECO round whose second hold repair counts from sign-off's port reference at fast; and fill from Activ to TopMetal1. The function, pins, abstract, outline and limits are those of 1.1. From a clean checkout of `db01e63` with an empty build folder, the flow and views took 74 minutes on 8 threads, and `make signoff SIGNOFF_FLAGS=--record THREADS=12` then 91 minutes: the whole sign-off ended SIGNOFF OPEN with 30 checks passed and one failing item, TopMetal2 density (TM2.c), which is on the pending list as a 'tool:' row; every own check passed. Then `signoff run signoff/dpd.toml --release` in the same checkout: SIGNOFF FAIL, 31 checks passed and `drc` failed on TM2.c alone, since no item may be open at a release; the record's 25 figures equal the whole run's (record in `runs/release_1_2.rst`). The build repeated the earlier working build of `4c5d800`: the same views byte for byte and the same figures.
 
@@ -52,6 +64,13 @@ Every figure in this table comes from the release 1.2 run of commit `db01e63`: t
 
 ## Closed and open
 
+`dpd32`, release 1.3 in progress:
+- Closed: one RTL for both levels, the count set in each level's top and the 32-bin logic selected by it; the bench, the scan and four-state benches and the case generator serve both levels (32-bin cases in `tests/cases/dpd32`, with bin shifts chosen from the count); the 32-bin section of the specification and the design review's rows 32-D1 to 32-D3 and 32-R1, 32-R2; the droop estimator's changes above 16 bins, each with the placement report that called for it (`runs/dpd32_place.rst`); the RTL freeze and the outline, 2,228.64 x 1,485.76 um (3,311,224 um2, die-area goal in `signoff/dpd32_common.toml`); one flow for both levels; coverage 99.73% / 98.94% and mutants 28 of 30 / 18 of 20 by the command, with each of the four survivors proved equal in `make formal` (`runs/mutant_survivors.rst`).
+- Open: the whole sign-off of `dpd32` and its own checks on the final database (floorplan, four-state, clock tree on the command's extraction, Liberty against flat timing, abutment, seam DRC and density, scan shift, abstract, strap currents), its planted faults and `[[rebuilt]]` views, power in the three cases and IR, the hand-off views and integration figures, and the release runs. The clock insertion at global route is 2.64 ns against the 2.7 ns limit, so the command's extraction decides it. The ECO round times the nets that it changes from placement trees on this level, since the stored guides of the global route stage can miss a pin (the round's fault, left as it is for `dpd`). Mutant 108's proof rests on the RTL's assertion that no error sample reaches the droop estimator once its sequence has started, which the bench checks in every run.
+- `dpd`'s whole run at the release commit is still to be run on the rebuilt database.
+
+`dpd`, release 1.2:
+
 Closed:
 - Specification, interface specification, review table and integration notes (`doc/`), bit-exact model and bench, full RTL, constraints for `func` and `shift`, flow to GDS with scan, clock tree, routing, an ECO round and fill, the project's own checks and their planted faults, the RTL freeze and the die area.
 - Fill: decap cells in the rows and Metal1 to Metal5, Activ and GatPoly fill, kept out of the SRAMs' halo, the pin windows and 0.5 um from the die edge; the metal fill is in the database, where the routing trace checks it. Every density rule of the block passes but TopMetal2's, and the windows across the seam of two copies pass (`runs/fill.rst`).
@@ -95,8 +114,9 @@ The installed `signoff` command is the project's sign-off; only SIGNOFF PASS cou
 - Model cases: `python3 model/gen_cases.py` (the bench's twelve runs start with `pulse_train` and `idle`; the older `workload` runs as an extra bench)
 - Cases of the 32-bin level `dpd32`: `python3 model/gen_cases.py --time-bins 32` writes them into `tests/cases/dpd32`, which the bench reads when it is built with the define `DPD32` (its design file and `signoff/dpd32.toml` give it); the scan shift and four-state scripts take `--top dpd32`
 - Notes for chip integration (row, clocks, resets, scan, power, fill and density, views): `doc/integration.rst`
-- Formal proofs of the mutants that the bench cannot reach: `make formal`
+- Formal proofs of the mutants that the bench cannot reach, at both levels: `make formal` (about 51 minutes on two jobs)
+- `dpd`'s netlist against release 1.2's, synthesized again from its commit: `make check-released-netlist` (about 20 minutes)
 
-`LEVEL` selects the level, `dpd` by default: `make place LEVEL=dpd32` takes the 32-bin level through placement in `build/dpd32`, with its pin file `flow/dpd32.pins`, its settings `flow/levels/dpd32.tcl` and `signoff/dpd32.toml`. The 32-bin level has been placed, not routed (`runs/dpd32_place.rst`).
+`LEVEL` selects the level, `dpd` by default: `make views LEVEL=dpd32` builds the 32-bin level in `build/dpd32`, with its pin file `flow/dpd32.pins`, its outline in `flow/levels/dpd32.tcl` and `signoff/dpd32.toml`. `make test` runs each level's function checks and placed flow.
 
 Flow stages redo only when their inputs' content changes (a stamp beside each database). Threads are pinned by `THREADS` (default 8), so a rebuild repeats exactly.
