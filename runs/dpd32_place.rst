@@ -158,8 +158,21 @@ then moved to ``build/dpd32``):
    * - core_clk insertion / skew at global route (ns)
      - 2.582 / 0.426
      - 2.643 / 0.393
+   * - routed (``6_final``), setup worst / total (ns)
+     - -0.392 / -2.818
+     - -0.580 / -0.814
+   * - routed, hold slow / fast worst (ns)
+     - +0.032 / -0.056
+     - +0.050 / -0.052
+   * - routed, core_clk insertion / skew (ns)
+     - 
+     - 2.612 / 0.325
 
-The database with the old pin order went on through detailed routing (0
+With the new order, detailed routing ends with no violation (five left
+after the first pass, none after the antenna repair's rerouting), and the
+flow's own extraction of the routed database gives the figures above. The
+setup total falls to a few endpoints, while the worst is 0.19 ns worse; the
+ECO round on the command's extraction takes both. The database with the old pin order went on through detailed routing (0
 violations after four iterations, 33 antenna nets mended) into the ECO
 round, where it showed the round's fault on this level: its setup repair
 stopped with RSZ-0074 on a net whose stored guides miss one of its loads.

@@ -320,7 +320,6 @@ beside this file.
      -
      - TM2.c (pending)
      - 905,279
-
    * - dpd32, first placement (``make place LEVEL=dpd32``)
      - ``083372d`` with the pin file and configuration committed after it
      - placement; floorplan check, planted faults and early sign-off pass
@@ -330,11 +329,48 @@ beside this file.
      -
      -
      - 1,085,648
+   * - dpd32, placement with bin sums and filter groups
+     - ``9db9608``
+     - placement
+     - -0.882 (estimate, no repair)
+     - -53.263
+     - -0.528 (ideal clocks)
+     -
+     -
+     - 1,153,323
+   * - dpd32, placement of the frozen RTL
+     - ``0cfa19d``
+     - placement
+     - -1.631 (estimate, no repair)
+     - -93.819
+     - -0.498 (ideal clocks)
+     -
+     -
+     - 1,172,670
+   * - dpd32, frozen RTL, first pin order (``make views LEVEL=dpd32``)
+     - ``0cfa19d``, ``bf955ad``
+     - global route; routed, ECO round stopped by RSZ-0074, then run through
+       its repair with placement trees and stopped during its routing
+     - -0.373 (global route), +0.013 (ECO repair, command's SPEF)
+     - -13.866
+     - +0.050
+     - 0
+     - 0 after routing
+     - 1,286,023
+   * - dpd: rebuild on the two-level flow (``make views build/dpd/layout.png``)
+     - ``0cfa19d``
+     - fill and views; DEF equal to release 1.2's at every stage
+     - +0.156 (clock tree report, equal to 1.2's)
+     - 
+     - 
+     - 0
+     - 
+     - 905,279 (release 1.2's database)
 
 The flow's own figures (first route, rebuild) come from its estimate of the
 extracted parasitics; the sign-off figures from the command's own
 extraction. The layout picture ``layout.png`` is of release 1.2's ``8_fill``,
-with fill hidden; the working build of ``4c5d800`` gave the same picture byte for byte. Records: ``synth_time_bins.rst``, ``dpd32_place.rst``, ``signoff_run1.rst``,
+with fill hidden; the working build of ``4c5d800`` gave the same picture byte for byte. Records: ``synth_time_bins.rst``, ``dpd32_synthesis.rst``, ``dpd32_place.rst``, ``dpd_two_levels.rst``, ``signoff_run1.rst``,
 ``signoff_run2.rst``, ``signoff_run3.rst``, and ``own_checks.rst`` for the
 project's own checks on the signed-off database, ``eco_trial.rst``,
 ``clock_figures.rst`` for the clock tree on the command's parasitics,

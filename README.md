@@ -8,11 +8,25 @@
 
 `dpd` stays as released in 1.2 (below). The RTL now sets the time-bin count in each level's top: `dpd`'s synthesized netlist is proved equal to release 1.2's (`make check-released-netlist`), and its rebuild on the two-level flow gives release 1.2's DEF at every stage, its GDS apart from date records, its picture and its views apart from the source commit line (`runs/dpd_two_levels.rst`). Its whole sign-off was not run again at this commit.
 
-`dpd32` (release 1.3 in progress) has its RTL and outline frozen at `0cfa19d` and has been built through DPD32_STAGE. Its whole sign-off, own checks on the final database, views, power and release run are still to come; the figures in its table are the flow's and the function checks', not the sign-off command's.
+`dpd32` (release 1.3 in progress) has its RTL and outline frozen at `0cfa19d` and has been built through detailed routing. Its whole sign-off, own checks on the final database, views, power and release run are still to come; the figures in its table are the flow's and the function checks', not the sign-off command's.
 
 | `dpd32` target | limit | measured | run |
 |---|---|---|---|
-DPD32_TABLE
+| logic cells after synthesis | <= 110,000 (ceiling) | 62,856, 8,845 flops | synthesis of `0cfa19d` (`runs/dpd32_synthesis.rst`) |
+| die area | <= 3,311,225 um2 (goal, frozen) | 2,228.64 x 1,485.76 um = 3,311,224 um2 | floorplan of `0cfa19d` |
+| utilization | 53% at the floorplan | 52.99% start, 58.32% routed | flow reports |
+| core clock setup, slow, before the ECO round | slack >= 0 at sign-off | -0.580 ns (TNS -0.814 ns), flow's own extraction | `6_final` report |
+| hold, fast, before the ECO round | slack >= 0 at sign-off | -0.052 ns, flow's own extraction | `6_final` report |
+| clock insertion / skew, slow | <= 2.7 / 0.6 ns | 2.612 / 0.325 ns, flow's own extraction | `6_final` report |
+| routing | no overflow, no DRC | 0 overflow, 0 violations | global and detailed route |
+| scan chains | every flop | 7 chains of 1,130 to 1,131 on core_clk, 1 of 929 on ring_clk | placement |
+| throughput | 1 cycle per sample | 1.0 | bench at 32 bins |
+| update after last capture, all 32 bins reached | <= 1,024 + 1,024 + 128 = 2,176 | 1,619 | bench at 32 bins |
+| drive latency | <= 15, fixed | 14, spread 0 | bench at 32 bins |
+| coverage lines / branches | >= 90% | 99.73% / 98.94% | `signoff run signoff/dpd32.toml --only ...,coverage,mutants` on `0cfa19d` |
+| mutants all / control | >= 85% / 70% | 28 of 30 / 18 of 20; survivors 24, 29, 92, 108 proved equal | same run, `make formal` |
+
+The routed figures come from the flow's own reports of `dpd32`'s build from the frozen RTL with the scripts of this commit up to the routed database (`6_final`), 8 threads; the ECO round, fill and the command's extraction were not part of it. The picture of the routed `dpd32` is `runs/layout_dpd32.png`.
 
 ## Release 1.2 of `dpd`
 
@@ -66,7 +80,7 @@ Every figure in this table comes from the release 1.2 run of commit `db01e63`: t
 
 `dpd32`, release 1.3 in progress:
 - Closed: one RTL for both levels, the count set in each level's top and the 32-bin logic selected by it; the bench, the scan and four-state benches and the case generator serve both levels (32-bin cases in `tests/cases/dpd32`, with bin shifts chosen from the count); the 32-bin section of the specification and the design review's rows 32-D1 to 32-D3 and 32-R1, 32-R2; the droop estimator's changes above 16 bins, each with the placement report that called for it (`runs/dpd32_place.rst`); the RTL freeze and the outline, 2,228.64 x 1,485.76 um (3,311,224 um2, die-area goal in `signoff/dpd32_common.toml`); one flow for both levels; coverage 99.73% / 98.94% and mutants 28 of 30 / 18 of 20 by the command, with each of the four survivors proved equal in `make formal` (`runs/mutant_survivors.rst`).
-- Open: the whole sign-off of `dpd32` and its own checks on the final database (floorplan, four-state, clock tree on the command's extraction, Liberty against flat timing, abutment, seam DRC and density, scan shift, abstract, strap currents), its planted faults and `[[rebuilt]]` views, power in the three cases and IR, the hand-off views and integration figures, and the release runs. The clock insertion at global route is 2.64 ns against the 2.7 ns limit, so the command's extraction decides it. The ECO round times the nets that it changes from placement trees on this level, since the stored guides of the global route stage can miss a pin (the round's fault, left as it is for `dpd`). Mutant 108's proof rests on the RTL's assertion that no error sample reaches the droop estimator once its sequence has started, which the bench checks in every run.
+- Open: the whole sign-off of `dpd32` and its own checks on the final database (floorplan, four-state, clock tree on the command's extraction, Liberty against flat timing, abutment, seam DRC and density, scan shift, abstract, strap currents), its planted faults and `[[rebuilt]]` views, power in the three cases and IR, the hand-off views and integration figures, and the release runs. The clock insertion of the routed database is 2.612 ns by the flow's extraction against the 2.7 ns limit, less margin than the plan's 2.4 ns aim, so the command's extraction decides it. The ECO round times the nets that it changes from placement trees on this level, since the stored guides of the global route stage can miss a pin (the round's fault, left as it is for `dpd`). Mutant 108's proof rests on the RTL's assertion that no error sample reaches the droop estimator once its sequence has started, which the bench checks in every run.
 - `dpd`'s whole run at the release commit is still to be run on the rebuilt database.
 
 `dpd`, release 1.2:
