@@ -181,3 +181,10 @@ endpoints on the command's extraction from -0.392 ns to +0.013 ns at slow
 (61 cells resized, 15 buffers, 14 pin swaps), short of its 0.1 ns margin,
 and fast hold from -0.056 ns to +0.050 ns with 113 buffers. That trial was
 stopped during the round's routing, since its pin order was stale.
+
+The ECO round on the database with the new pin order ran on the command's
+extraction of ``6_final`` (``make build/dpd32/8_fill.odb LEVEL=dpd32
+THREADS=8``). Its repair took setup at slow from -0.580 ns (total
+-1.062 ns) to +0.131 ns, above its 0.1 ns margin, with 7 cells resized, 4
+buffers and 4 pin swaps, and fast hold from -0.052 ns to +0.050 ns with 70
+buffers (``7_eco_start`` and ``7_eco_repaired`` reports).

@@ -370,7 +370,7 @@ beside this file.
 The flow's own figures (first route, rebuild) come from its estimate of the
 extracted parasitics; the sign-off figures from the command's own
 extraction. The layout picture ``layout.png`` is of release 1.2's ``8_fill``,
-with fill hidden; the working build of ``4c5d800`` gave the same picture byte for byte. Records: ``synth_time_bins.rst``, ``dpd32_synthesis.rst``, ``dpd32_place.rst``, ``dpd_two_levels.rst``, ``signoff_run1.rst``,
+with fill hidden; the working build of ``4c5d800`` gave the same picture byte for byte. ``layout_dpd32.png`` is the routed ``dpd32`` (``6_final.gds`` of its build from ``0cfa19d``), drawn by ``flow/scripts/layout_image.py`` as the Makefile draws ``layout.png``. Records: ``synth_time_bins.rst``, ``dpd32_synthesis.rst``, ``dpd32_place.rst``, ``dpd_two_levels.rst``, ``signoff_run1.rst``,
 ``signoff_run2.rst``, ``signoff_run3.rst``, and ``own_checks.rst`` for the
 project's own checks on the signed-off database, ``eco_trial.rst``,
 ``clock_figures.rst`` for the clock tree on the command's parasitics,
