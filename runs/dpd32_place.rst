@@ -188,3 +188,10 @@ THREADS=8``). Its repair took setup at slow from -0.580 ns (total
 -1.062 ns) to +0.131 ns, above its 0.1 ns margin, with 7 cells resized, 4
 buffers and 4 pin swaps, and fast hold from -0.052 ns to +0.050 ns with 70
 buffers (``7_eco_start`` and ``7_eco_repaired`` reports).
+
+After its routing, the round's own extraction of the routed result gave
++0.062 ns setup at slow and +0.016 ns fast hold; the second hold repair on
+the final clock wires added 33 buffers to reach +0.050 ns and routed 130 nets
+again. The session ended during that routing, so the round's final
+database, the fill and the command's extraction of the result are not
+recorded here.
