@@ -192,6 +192,8 @@ buffers (``7_eco_start`` and ``7_eco_repaired`` reports).
 After its routing, the round's own extraction of the routed result gave
 +0.062 ns setup at slow and +0.016 ns fast hold; the second hold repair on
 the final clock wires added 33 buffers to reach +0.050 ns and routed 130 nets
-again. The session ended during that routing, so the round's final
-database, the fill and the command's extraction of the result are not
-recorded here.
+again. The round's database (``7_eco``) then gave, by the flow's own
+extraction: setup +0.156 ns at slow, hold +0.143 ns at slow and +0.041 ns at
+fast, core_clk insertion 2.617 ns and skew 0.331 ns, 58.45% utilization.
+Fast hold is below the round's 0.05 ns margin. The fill and the command's
+extraction of the result were not reached.

@@ -26,7 +26,7 @@
 | coverage lines / branches | >= 90% | 99.73% / 98.94% | `signoff run signoff/dpd32.toml --only ...,coverage,mutants` on `0cfa19d` |
 | mutants all / control | >= 85% / 70% | 28 of 30 / 18 of 20; survivors 24, 29, 92, 108 proved equal | same run, `make formal` |
 
-The ECO round, on the command's extraction of the routed database, repaired setup to +0.131 ns and fast hold to +0.050 ns; after routing its changes, its own extraction gave +0.062 ns setup and +0.016 ns fast hold before its second hold repair (`runs/dpd32_place.rst`). The round's final database and the fill were not completed at this commit. The routed figures come from the flow's own reports of `dpd32`'s build from the frozen RTL with the scripts of this commit up to the routed database (`6_final`), 8 threads; the ECO round, fill and the command's extraction were not part of it. The picture of the routed `dpd32` is `runs/layout_dpd32.png`.
+The ECO round, on the command's extraction of the routed database, repaired setup to +0.131 ns and fast hold to +0.050 ns; after routing its changes, its own extraction gave +0.062 ns setup and +0.016 ns fast hold before its second hold repair (`runs/dpd32_place.rst`). The round's database then gave, by the flow's extraction, +0.156 ns setup, +0.041 ns fast hold (below the round's 0.05 ns margin), insertion 2.617 ns and skew 0.331 ns. The fill and the command's extraction of the result were not reached at this commit. The routed figures come from the flow's own reports of `dpd32`'s build from the frozen RTL with the scripts of this commit up to the routed database (`6_final`), 8 threads; the ECO round, fill and the command's extraction were not part of it. The picture of the routed `dpd32` is `runs/layout_dpd32.png`.
 
 ## Release 1.2 of `dpd`
 
