@@ -18,21 +18,24 @@ global_route -start_incremental
 # stops on such a net (RSZ-0074 on dpd32's net23078, whose guides reach 7 of its 8 loads; routing
 # globally again here did not mend them). The 32-bin level times the nets that the round changes from
 # placement trees instead. dpd keeps the round that it was released with.
-if {$level eq "dpd32"} {
-  estimate_parasitics -placement
-} else {
-  estimate_parasitics -global_routing
-}
-foreach corner {slow fast} {
-  set spef [glob -nocomplain $::env(ECO_SPEF_DIR)/${corner}_*.spef]
-  if {[llength $spef] != 1} {
-    utl::error FLW 5 "no single sign-off SPEF of the $corner corner in $::env(ECO_SPEF_DIR)"
+proc read_parasitics {} {
+  if {$::level eq "dpd32"} {
+    estimate_parasitics -placement
+  } else {
+    estimate_parasitics -global_routing
   }
-  # Sign-off's files name a slash inside a flat name with their own divider.
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER [lindex $spef 0]] 1]
-  read_spef -corner $corner [lindex $spef 0]
-  sta::set_path_divider /
+  foreach corner {slow fast} {
+    set spef [glob -nocomplain $::env(ECO_SPEF_DIR)/${corner}_*.spef]
+    if {[llength $spef] != 1} {
+      utl::error FLW 5 "no single sign-off SPEF of the $corner corner in $::env(ECO_SPEF_DIR)"
+    }
+    # Sign-off's files name a slash inside a flat name with their own divider.
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER [lindex $spef 0]] 1]
+    read_spef -corner $corner [lindex $spef 0]
+    sta::set_path_divider /
+  }
 }
+read_parasitics
 write_stage_report 7_eco_start
 
 # REPAIR
@@ -42,6 +45,109 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+
+# CLOCK NETS OVER THE FANOUT OR SLEW LIMIT
+# The tree builder can leave a clock buffer over the library's fanout limit of 8: on dpd32 the root of
+# u_cap0's H-tree drove its 16 branch buffers, since the tree's levels were too short for buffers of
+# their own. A sparse leaf net of the free registers can also carry about 200 fF, and its far pins' slew
+# at typical then passed the 150 ps limit (151.7 ps on two pins of a 196 fF net). Each such net's driver
+# gets a twin of the same cell: the loads are split at their median along the longer side of their
+# spread, the driver moves to the centre of one half and the twin to that of the other. A sink slew over
+# 0.17 ns at slow marks a net; the marked nets' pins read 1.24 to 1.30 times their typical slew there.
+# Neither case occurs on dpd, whose round is unchanged by this step.
+# Antenna diodes count as no load, and stay on the net where they are.
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# The clock nets that a buffer drives, each with the reason that marks it.
+proc clock_nets_to_split {} {
+  set marked {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set count [llength [input_loads $net]]
+    if {$count > 8} {
+      dict set marked [$net getName] [list $net "fanout $count"]
+    }
+  }
+  foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */A_CLK] [get_pins -hierarchical */B_CLK]] {
+    set slew [get_property $pin slew_max]
+    if {$slew > 0.17} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net ne "NULL" && ![dict exists $marked [$net getName]]} {
+        dict set marked [$net getName] [list $net [format "slew %.3f ns at %s" $slew [get_full_name $pin]]]
+      }
+    }
+  }
+  dict for {name entry} $marked {
+    set driver [[lindex $entry 0] getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      puts "clock net $name ([lindex $entry 1]) has no buffer as its driver and is left as it is"
+      dict unset marked $name
+    }
+  }
+  return $marked
+}
+
+proc centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] ix iy
+    incr x $ix
+    incr y $iy
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+set clock_twins 0
+dict for {name entry} [clock_nets_to_split] {
+  lassign $entry net reason
+  set buffer [[$net getFirstOutput] getInst]
+  set loads [input_loads $net]
+  set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set loads [lsort -command [list apply {{axis a b} {
+    expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+  }} $axis] $loads]
+  set half [expr {([llength $loads] + 1) / 2}]
+  set kept [lrange $loads 0 [expr {$half - 1}]]
+  set moved [lrange $loads $half end]
+  incr clock_twins
+  set twin [odb::dbInst_create $block [$buffer getMaster] "clock_twin_$clock_twins"]
+  set twin_net [odb::dbNet_create $block "clock_twin_net_$clock_twins"]
+  $twin_net setSigType CLOCK
+  $twin_net setNonDefaultRule [$net getNonDefaultRule]
+  [$twin findITerm A] connect [[$buffer findITerm A] getNet]
+  [$twin findITerm X] connect $twin_net
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  $buffer setLocation {*}[centre $kept]
+  $buffer setPlacementStatus PLACED
+  $twin setLocation {*}[centre $moved]
+  $twin setPlacementStatus PLACED
+  dict unset before [$buffer getName]
+  puts "[$buffer getName] ($reason): [llength $kept] loads kept, [llength $moved] to clock_twin_$clock_twins"
+}
+# The changed nets are estimated anew with the rest, and the extraction is read again over them.
+if {$clock_twins > 0} {
+  global_connect
+  read_parasitics
+}
+puts "$clock_twins clock buffers twinned"
+
 repair_design
 
 # MACRO OUTPUTS
