@@ -791,8 +791,14 @@ east pin at its west partner's offset. The ring host must write and read
 four times the table through the ring, and the larger update budget sets
 the shortest interval of the PRT schedule at which the tables are current.
 
-``dpd32`` is not released yet. Its views, power, IR drop and strap currents
-will come from its whole sign-off run and are not given here.
+``dpd32`` is not released yet. Its one whole sign-off run so far, on a
+database before the ECO round's clock buffer twins (record
+``dpd32_signoff.rst``), measured 36.3 mW at typical in the pulse train
+(30.3 mA on each rail at 1.2 V for one instance; 145.2 mW and 121 mA for a
+row of four, as the sum of four instances) and a static IR drop of 0.039%
+on VDD and 0.030% on VSS. Idle and older-workload power, the strap
+currents and the views of the released database are not given here yet,
+and the figures above may move with the final database.
 
 Open items
 ----------

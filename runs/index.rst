@@ -366,11 +366,30 @@ beside this file.
      - 0
      - 
      - 905,279 (release 1.2's database)
+   * - dpd32: first whole sign-off (``make signoff LEVEL=dpd32``)
+     - ``a1475fb`` on the database of ``c1f6c3e``
+     - filled database, views; SIGNOFF FAIL on electrical (clock fanout 16),
+       clocks (slew 151.7 ps at typical), TM2.c and record
+     - +0.156
+     - 0
+     - +0.041
+     - 0
+     - TM2.c only
+     - 1,283,193 (command)
+   * - dpd32: ECO round with clock buffer twins
+     - ``183fdbe``
+     - filled database; whole run started and stopped unfinished
+     - +0.153 (flow)
+     - 0
+     - +0.041 (flow, fast)
+     - 0
+     - 
+     - 1,282,126
 
 The flow's own figures (first route, rebuild) come from its estimate of the
 extracted parasitics; the sign-off figures from the command's own
 extraction. The layout picture ``layout.png`` is of release 1.2's ``8_fill``,
-with fill hidden; the working build of ``4c5d800`` gave the same picture byte for byte. ``layout_dpd32.png`` is the routed ``dpd32`` (``6_final.gds`` of its build from ``0cfa19d``), drawn by ``flow/scripts/layout_image.py`` as the Makefile draws ``layout.png``. Records: ``synth_time_bins.rst``, ``dpd32_synthesis.rst``, ``dpd32_place.rst``, ``dpd_two_levels.rst``, ``signoff_run1.rst``,
+with fill hidden; the working build of ``4c5d800`` gave the same picture byte for byte. ``layout_dpd32.png`` is the routed ``dpd32`` (``6_final.gds`` of its build from ``0cfa19d``), drawn by ``flow/scripts/layout_image.py`` as the Makefile draws ``layout.png``. Records: ``synth_time_bins.rst``, ``dpd32_synthesis.rst``, ``dpd32_place.rst``, ``dpd_two_levels.rst``, ``dpd32_signoff.rst``, ``signoff_run1.rst``,
 ``signoff_run2.rst``, ``signoff_run3.rst``, and ``own_checks.rst`` for the
 project's own checks on the signed-off database, ``eco_trial.rst``,
 ``clock_figures.rst`` for the clock tree on the command's parasitics,

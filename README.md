@@ -8,16 +8,20 @@
 
 `dpd` stays as released in 1.2 (below). The RTL now sets the time-bin count in each level's top: `dpd`'s synthesized netlist is proved equal to release 1.2's (`make check-released-netlist`), and its rebuild on the two-level flow gives release 1.2's DEF at every stage, its GDS apart from date records, its picture and its views apart from the source commit line (`runs/dpd_two_levels.rst`). Its whole sign-off was not run again at this commit.
 
-`dpd32` (release 1.3 in progress) has its RTL and outline frozen at `0cfa19d` and has been built through detailed routing. Its whole sign-off, own checks on the final database, views, power and release run are still to come; the figures in its table are the flow's and the function checks', not the sign-off command's.
+`dpd32` (release 1.3 in progress) has its RTL and outline frozen at `0cfa19d`, and has been built to its filled database and views and judged by one whole sign-off run (`make signoff LEVEL=dpd32` at `a1475fb`, on the database of `c1f6c3e`'s flow; record `runs/dpd32_signoff.rst`). That run ended SIGNOFF FAIL: every check passed (bench, slack, power, IR, LVS, routing, gate-level simulation, RTL equivalence, mutants and all nine planted faults among them) except `electrical` (the tree builder left the root of one gated clock's H-tree driving 16 buffers, limit 8), `clocks` (151.7 ps of slew at typical on two pins of a sparse free-register leaf net, limit 150 ps), `drc` on TM2.c alone (now a 'tool:' row for `dpd32` too) and `record` (no row until the release run writes one). The ECO round of `183fdbe` twins such clock buffers; on `dpd32` it twinned three, and `dpd`'s round is unchanged byte for byte. The whole run on that database was started and stopped unfinished at the end of the working session, so the two failures are not yet seen to clear; the own checks, the idle and older-workload power, the strap currents and the release run are still to come. The committed `dpd32` views come from the database before the twins, and `dpd`'s views name the sources' commit `f8c5f70`: both must be written again from `183fdbe` before a whole run's `rebuilt` check can pass.
 
 | `dpd32` target | limit | measured | run |
 |---|---|---|---|
 | logic cells after synthesis | <= 110,000 (ceiling) | 62,856, 8,845 flops | synthesis of `0cfa19d` (`runs/dpd32_synthesis.rst`) |
 | die area | <= 3,311,225 um2 (goal, frozen) | 2,228.64 x 1,485.76 um = 3,311,224 um2 | floorplan of `0cfa19d` |
 | utilization | 53% at the floorplan | 52.99% start, 58.32% routed | flow reports |
-| core clock setup, slow, before the ECO round | slack >= 0 at sign-off | -0.580 ns (TNS -0.814 ns), flow's own extraction | `6_final` report |
-| hold, fast, before the ECO round | slack >= 0 at sign-off | -0.052 ns, flow's own extraction | `6_final` report |
-| clock insertion / skew, slow | <= 2.7 / 0.6 ns | 2.612 / 0.325 ns, flow's own extraction | `6_final` report |
+| core clock setup, func, slow | slack >= 0 | +0.156 ns | whole run on the database of `c1f6c3e` |
+| hold, func, fast | slack >= 0 | +0.041 ns (round's margin 0.05 ns) | same run |
+| clock insertion / skew, slow | <= 2.7 / 0.6 ns | 2.668 / 0.382 ns, flow's extraction (2.617 / 0.331 before the twins) | `7_eco` report of `183fdbe`; own check on the command's SPEF not run |
+| clock-pin slew, typical | <= 150 ps | 151.7 ps (fail) before the twins; not yet measured after | whole run on the database of `c1f6c3e` |
+| clock buffer fanout | <= 8 | 16 (fail) before the twins; 8 after by construction, not yet measured by the command | same run; `7_eco` log of `183fdbe` |
+| power, typical, pulse train | | 36.3 mW (idle and older workload not measured) | same run |
+| static IR drop per rail | <= 3% | 0.039% VDD, 0.030% VSS | same run |
 | routing | no overflow, no DRC | 0 overflow, 0 violations | global and detailed route |
 | scan chains | every flop | 7 chains of 1,130 to 1,131 on core_clk, 1 of 929 on ring_clk | placement |
 | throughput | 1 cycle per sample | 1.0 | bench at 32 bins |
@@ -26,7 +30,7 @@
 | coverage lines / branches | >= 90% | 99.73% / 98.94% | `signoff run signoff/dpd32.toml --only ...,coverage,mutants` on `0cfa19d` |
 | mutants all / control | >= 85% / 70% | 28 of 30 / 18 of 20; survivors 24, 29, 92, 108 proved equal | same run, `make formal` |
 
-The ECO round, on the command's extraction of the routed database, repaired setup to +0.131 ns and fast hold to +0.050 ns; after routing its changes, its own extraction gave +0.062 ns setup and +0.016 ns fast hold before its second hold repair (`runs/dpd32_place.rst`). The round's database then gave, by the flow's extraction, +0.156 ns setup, +0.041 ns fast hold (below the round's 0.05 ns margin), insertion 2.617 ns and skew 0.331 ns. The fill and the command's extraction of the result were not reached at this commit. The routed figures come from the flow's own reports of `dpd32`'s build from the frozen RTL with the scripts of this commit up to the routed database (`6_final`), 8 threads; the ECO round, fill and the command's extraction were not part of it. The picture of the routed `dpd32` is `runs/layout_dpd32.png`.
+The ECO round, on the command's extraction of the routed database, repaired setup from -0.580 to +0.131 ns and fast hold from -0.052 to +0.050 ns; its database then gave +0.156 ns setup and +0.041 ns fast hold at sign-off, below the round's 0.05 ns hold margin, so that margin is not carried to sign-off on `dpd32` (listed miss). The fill reached the same densities as at 8 bins (Activ and Metal1, 2, 3, 5 short of the 45% aim). The figures of this section come from the runs named in the table, on 8 threads; they are not the release's. The picture of the routed `dpd32` is `runs/layout_dpd32.png`.
 
 ## Release 1.2 of `dpd`
 
