@@ -96,8 +96,7 @@ Second whole run (database of ``183fdbe``)
 ------------------------------------------
 
 Not completed. ``make views LEVEL=dpd32 THREADS=12`` on this database was
-started and stopped during the command's extraction, at the end of the
-working session; the whole run, the own checks, ``make power-cases`` and
+started and stopped during the command's extraction; the whole run, the own checks, ``make power-cases`` and
 the strap currents were not run on it. The committed views of ``dpd32``
 (``a1475fb``) come from the database before the twins, so the next whole
 run's ``rebuilt`` check will fail until ``make committed-views

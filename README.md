@@ -8,7 +8,7 @@
 
 `dpd` stays as released in 1.2 (below). The RTL now sets the time-bin count in each level's top: `dpd`'s synthesized netlist is proved equal to release 1.2's (`make check-released-netlist`), and its rebuild on the two-level flow gives release 1.2's DEF at every stage, its GDS apart from date records, its picture and its views apart from the source commit line (`runs/dpd_two_levels.rst`). Its whole sign-off was not run again at this commit.
 
-`dpd32` (release 1.3 in progress) has its RTL and outline frozen at `0cfa19d`, and has been built to its filled database and views and judged by one whole sign-off run (`make signoff LEVEL=dpd32` at `a1475fb`, on the database of `c1f6c3e`'s flow; record `runs/dpd32_signoff.rst`). That run ended SIGNOFF FAIL: every check passed (bench, slack, power, IR, LVS, routing, gate-level simulation, RTL equivalence, mutants and all nine planted faults among them) except `electrical` (the tree builder left the root of one gated clock's H-tree driving 16 buffers, limit 8), `clocks` (151.7 ps of slew at typical on two pins of a sparse free-register leaf net, limit 150 ps), `drc` on TM2.c alone (now a 'tool:' row for `dpd32` too) and `record` (no row until the release run writes one). The ECO round of `183fdbe` twins such clock buffers; on `dpd32` it twinned three, and `dpd`'s round is unchanged byte for byte. The whole run on that database was started and stopped unfinished at the end of the working session, so the two failures are not yet seen to clear; the own checks, the idle and older-workload power, the strap currents and the release run are still to come. The committed `dpd32` views come from the database before the twins, and `dpd`'s views name the sources' commit `f8c5f70`: both must be written again from `183fdbe` before a whole run's `rebuilt` check can pass.
+`dpd32` (release 1.3 in progress) has its RTL and outline frozen at `0cfa19d`, and has been built to its filled database and views and judged by one whole sign-off run (`make signoff LEVEL=dpd32` at `a1475fb`, on the database of `c1f6c3e`'s flow; record `runs/dpd32_signoff.rst`). That run ended SIGNOFF FAIL: every check passed (bench, slack, power, IR, LVS, routing, gate-level simulation, RTL equivalence, mutants and all nine planted faults among them) except `electrical` (the tree builder left the root of one gated clock's H-tree driving 16 buffers, limit 8), `clocks` (151.7 ps of slew at typical on two pins of a sparse free-register leaf net, limit 150 ps), `drc` on TM2.c alone (now a 'tool:' row for `dpd32` too) and `record` (no row until the release run writes one). The ECO round of `183fdbe` twins such clock buffers; on `dpd32` it twinned three, and `dpd`'s round is unchanged byte for byte. The whole run on that database was started and stopped before it finished, so the two failures are not yet seen to clear; the own checks, the idle and older-workload power, the strap currents and the release run are still to come. The committed `dpd32` views come from the database before the twins, and `dpd`'s views name the sources' commit `f8c5f70`: both must be written again from `183fdbe` before a whole run's `rebuilt` check can pass.
 
 | `dpd32` target | limit | measured | run |
 |---|---|---|---|
