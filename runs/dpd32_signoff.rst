@@ -92,16 +92,36 @@ extraction: setup +0.153 ns, slow hold +0.144 ns, fast hold +0.041 ns
 utilization; core_clk at slow 7,924 sinks, insertion 2.668 ns, skew
 0.382 ns (2.617 and 0.331 ns before the twins).
 
-Second whole run (database of ``183fdbe``)
-------------------------------------------
+Database with the twins (``183fdbe``)
+-------------------------------------
 
-Not completed. ``make views LEVEL=dpd32 THREADS=12`` on this database was
-started and stopped during the command's extraction; the whole run, the own checks, ``make power-cases`` and
-the strap currents were not run on it. The committed views of ``dpd32``
-(``a1475fb``) come from the database before the twins, so the next whole
-run's ``rebuilt`` check will fail until ``make committed-views
-LEVEL=dpd32`` is run on the new database. The electrical and clocks items
-above are expected to pass on it, but that was not seen.
+``make views LEVEL=dpd32 THREADS=2`` at ``a0fceb3`` ran the command's
+extraction on this database and wrote its views, and ``make
+check-clock-tree LEVEL=dpd32`` read that extraction one corner a session:
+
+::
+
+    clock     corner     pins  mem     min    mean     max    skew
+    core_clk  slow       7924    8   2.287   2.453   2.668   0.382
+    ring_clk  slow        929    0   1.275   1.384   1.428   0.153
+    CLOCK TREE PASS
+
+so core_clk's insertion at slow is 2.668 ns on the command's extraction
+too, 32 ps inside the 2.7 ns limit. The two failing checks of the first
+run, alone (``signoff run signoff/dpd32.toml -D layout=8_fill -j 1 --only
+electrical,clocks --out build/dpd32-ec``):
+
+::
+
+    PASS  electrical   19 of 19 items passed, 576 s
+    PASS  clocks       16 of 16 items passed, 797 s
+    SIGNOFF PARTIAL dpd32 (not signed off): 2 passed; ...
+
+Its worst clock-pin slew is 111.6 ps (151.7 ps before the twins) and its
+clock skew 0.379 ns. The views of this database are committed in
+``5daa0ee``; they differ from those of ``a1475fb`` in the timing views and
+the source commit line, and not in the abstract or the pin order beyond
+that line.
 
 Clean build
 -----------
@@ -117,5 +137,13 @@ reports; its clock tree stage did not: the same tree, then arrivals 1 to
 step's 0.06 ns threshold), so one more or one fewer balance buffer, and
 global route slack of -0.141 ns against -0.170 ns. Both runs had the same
 stage inputs by their stamps and the same thread count. The cause was not
-traced, and the release build of ``dpd32`` will not repeat the working
-build byte for byte.
+traced.
+
+The release build (a clean clone of ``a0fceb3``, ``make views
+build/dpd32/layout.png LEVEL=dpd32 THREADS=10``, record
+``release_1_3.rst``) did repeat the working build: its ``5_cts.odb``,
+``6_final.def``, ``7_eco.def``, ``8_fill.def``, ``8_fill.odb``, layout
+picture and five views equal the working build's byte for byte. Why the
+build of ``c1f6c3e`` differed at the clock tree stage is still not known,
+so a rebuild is compared with the committed views by every whole run
+(``rebuilt``).

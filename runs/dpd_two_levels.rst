@@ -4,8 +4,8 @@ dpd on the two-level RTL and flow
 The RTL now serves two levels. ``TIME_BINS`` moved from the package into each
 level's top, the units take it as a parameter, and the 32-bin logic of the
 droop estimator sits in generate blocks that are not elaborated at 8 bins.
-We checked that ``dpd``'s synthesized netlist is the one that release 1.2's
-database was built from.
+The run below compares ``dpd``'s synthesized netlist with the one that
+release 1.2's database was built from.
 
 Command and result
 ------------------
