@@ -206,6 +206,19 @@ them apart from the rows above.
      - moderate
      - Runs timed one by one; none needed shortening.
      - the bench's total time in ``dpd32``'s sign-off run.
+   * - 32-R3
+     - Found by the first whole run of ``dpd32``: where a gated clock's
+       sinks lie in a narrow strip (the first capture bank), the tree
+       builder's H-tree root drives all 16 branch buffers (limit 8); and
+       leaf nets of a few free registers spread far apart reach 151.7 ps of
+       slew at typical (limit 150 ps).
+     - serious
+     - The ECO round twins each clock buffer over the fanout limit or with
+       a sink slew over 0.17 ns at slow, splitting its loads at their
+       median; three on ``dpd32``, none on ``dpd``.
+     - the command's ``electrical`` and ``clocks`` checks in every whole
+       run of both levels (``runs/dpd32_signoff.rst``,
+       ``runs/release_1_3.rst``).
 
 Checked and found sound: the update bound at 32 bins (1,619 of 2,176
 cycles), address and bin-index widths, the ring's table and droop address

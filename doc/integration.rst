@@ -782,7 +782,7 @@ offsets differ.
      - 3,215 cycles
    * - pin order
      - ``views/dpd_pin_order.txt``
-     - ``flow/dpd32.pins``, the views once released
+     - ``views/dpd32_pin_order.txt``
 
 The pins follow the same rules on the larger die: the south pins sit in the
 channel between the second waveform bank and the table bank, the feedback
@@ -791,14 +791,51 @@ east pin at its west partner's offset. The ring host must write and read
 four times the table through the ring, and the larger update budget sets
 the shortest interval of the PRT schedule at which the tables are current.
 
-``dpd32`` is not released yet. Its one whole sign-off run so far, on a
-database before the ECO round's clock buffer twins (record
-``dpd32_signoff.rst``), measured 36.3 mW at typical in the pulse train
-(30.3 mA on each rail at 1.2 V for one instance; 145.2 mW and 121 mA for a
-row of four, as the sum of four instances) and a static IR drop of 0.039%
-on VDD and 0.030% on VSS. Idle and older-workload power, the strap
-currents and the views of the released database are not given here yet,
-and the figures above may move with the final database.
+``dpd32`` is released in 1.3 (record ``runs/release_1_3.rst``): its
+views are ``views/dpd32.lef``, ``views/dpd32_slow.lib``,
+``views/dpd32_typical.lib`` and ``views/dpd32_fast.lib``, and ``make
+handoff LEVEL=dpd32`` writes its hand-off set into ``build/dpd32/handoff``.
+Its power at typical in the three cases, by the same checks as ``dpd``'s
+(the pulse train from the release run's whole sign-off, idle and the older
+workload from ``make power-cases LEVEL=dpd32`` on the same database). Its
+pulse train starts each pulse 3,215 cycles after the previous one, the
+shortest interval at 32 bins, so it is a lighter duty than ``dpd``'s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - case, typical, ``dpd32``
+     - one instance
+     - row of four
+     - current per rail, one instance
+     - current per rail, row of four
+   * - pulse train
+     - 36.35 mW
+     - 145.4 mW
+     - 30.29 mA
+     - 121.2 mA
+   * - idle
+     - 4.92 mW
+     - 19.7 mW
+     - 4.10 mA
+     - 16.4 mA
+   * - older workload
+     - 6.24 mW
+     - 25.0 mW
+     - 5.20 mA
+     - 20.8 mA
+
+As for ``dpd``, the currents are the power over 1.2 V and the row's figures
+four times one instance's. The static IR drop at the pulse train's power is
+0.470 mV (0.039%) on VDD and 0.355 mV (0.030%) on VSS. The 56 VDD straps
+carry 0.227 to 1.021 mA (30.24 mA in all) and the 55 VSS straps 0.247 to
+1.001 mA (30.24 mA in all), summed over each strap's TopVia1 cuts in the
+release run's IR solution (``make strap-currents LEVEL=dpd32``). 97.2% of
+``dpd32``'s registers sit behind a clock gate. Its clock insertion at slow
+is 2.287 to 2.668 ns over every sink, more than ``dpd``'s 2.049 to 2.317
+ns, which a chip tree that drives both kinds of macro must allow for (the
+Liberty views carry it).
 
 Open items
 ----------

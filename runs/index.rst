@@ -378,18 +378,37 @@ beside this file.
      - 1,283,193 (command)
    * - dpd32: ECO round with clock buffer twins
      - ``183fdbe``
-     - filled database; whole run started and stopped unfinished
+     - filled database; electrical and clocks pass alone (``--only``)
      - +0.153 (flow)
      - 0
      - +0.041 (flow, fast)
      - 0
      - 
      - 1,282,126
+   * - dpd: whole sign-off (``make signoff LEVEL=dpd``)
+     - ``5daa0ee`` on the rebuilt database
+     - SIGNOFF OPEN on TM2.c alone; own checks pass; release 1.2's figures
+     - +0.636
+     - 0
+     - +0.052
+     - 0
+     - TM2.c only
+     - 905,279 (command)
+   * - dpd32: release 1.3, clean build (``make views build/dpd32/layout.png LEVEL=dpd32``)
+     - ``a0fceb3``, judged at ``5daa0ee``
+     - ``make signoff``: SIGNOFF OPEN on TM2.c alone, own checks pass;
+       ``--release``: SIGNOFF FAIL on TM2.c alone
+     - +0.153
+     - 0
+     - +0.041
+     - 0
+     - TM2.c only
+     - 1,283,165 (command)
 
 The flow's own figures (first route, rebuild) come from its estimate of the
 extracted parasitics; the sign-off figures from the command's own
 extraction. The layout picture ``layout.png`` is of release 1.2's ``8_fill``,
-with fill hidden; the working build of ``4c5d800`` gave the same picture byte for byte. ``layout_dpd32.png`` is the routed ``dpd32`` (``6_final.gds`` of its build from ``0cfa19d``), drawn by ``flow/scripts/layout_image.py`` as the Makefile draws ``layout.png``. Records: ``synth_time_bins.rst``, ``dpd32_synthesis.rst``, ``dpd32_place.rst``, ``dpd_two_levels.rst``, ``dpd32_signoff.rst``, ``signoff_run1.rst``,
+with fill hidden; the working build of ``4c5d800`` gave the same picture byte for byte. ``layout_dpd32.png`` is release 1.3's ``8_fill`` of ``dpd32`` (the clean build of ``a0fceb3``), with fill hidden, drawn by ``flow/scripts/layout_image.py`` as the Makefile draws ``layout.png``. Records: ``synth_time_bins.rst``, ``dpd32_synthesis.rst``, ``dpd32_place.rst``, ``dpd_two_levels.rst``, ``dpd32_signoff.rst``, ``signoff_run1.rst``,
 ``signoff_run2.rst``, ``signoff_run3.rst``, and ``own_checks.rst`` for the
 project's own checks on the signed-off database, ``eco_trial.rst``,
 ``clock_figures.rst`` for the clock tree on the command's parasitics,
@@ -399,7 +418,7 @@ rounds on the command's parasitics, ``exceptions.rst`` for what the timing
 exceptions cover, ``release.rst`` for sign-off run 5 and the release 1.0
 run, ``eco_hold.rst`` for the ECO round's second hold repair, ``fill.rst``
 for the fill stage, timing with fill and density, ``release_1_1.rst`` for
-release 1.1, ``release_1_2.rst`` for release 1.2, ``power.rst`` for power in the three cases before and after
+release 1.1, ``release_1_2.rst`` for release 1.2, ``release_1_3.rst`` for release 1.3, ``power.rst`` for power in the three cases before and after
 the clock gating, ``clock_tree_power.rst`` for the clock tree trials, and
 ``mutant_survivors.rst`` for the mutants that survived run 3, the
 RTL assertions before reset and the core reset's RESET window.

@@ -1,36 +1,50 @@
 # Oranmore-DPD predistorter macro
 
-`dpd` is the pulse-to-pulse transmit predistorter of one weather-radar exciter channel, a hard macro on IHP SG13G2 at 115.2 MHz, placed four times in an abutted row. It plays a stored waveform, multiplies each sample by a complex gain looked up by amplitude and time in the pulse, captures the amplifier feedback and adapts the table between pulses. Eight time bins, 46,832 logic cells (release 1.2) and six SRAMs. `dpd32` is the same block at 32 time bins, with two-port 512x32 table banks, built from the same RTL and scripts as a second level (`make ... LEVEL=dpd32`).
+`dpd` is the pulse-to-pulse transmit predistorter of one weather-radar exciter channel, a hard macro on IHP SG13G2 at 115.2 MHz, placed four times in an abutted row. It plays a stored waveform, multiplies each sample by a complex gain looked up by amplitude and time in the pulse, captures the amplifier feedback and adapts the table between pulses. Eight time bins, 46,832 logic cells (release 1.2) and six SRAMs. `dpd32` is the same block at 32 time bins, with two-port 512x32 table banks, built from the same RTL and scripts as a second level (`make ... LEVEL=dpd32`), released in 1.3 (`runs/layout_dpd32.png`).
 
 ![layout](runs/layout.png)
 
 ## State at this commit
 
-`dpd` stays as released in 1.2 (below). The RTL now sets the time-bin count in each level's top: `dpd`'s synthesized netlist is proved equal to release 1.2's (`make check-released-netlist`), and its rebuild on the two-level flow gives release 1.2's DEF at every stage, its GDS apart from date records, its picture and its views apart from the source commit line (`runs/dpd_two_levels.rst`). Its whole sign-off was not run again at this commit.
+Figures below come from the release 1.3 runs: `dpd32` built from `a0fceb3` in a clean checkout and judged at `5daa0ee`, and `dpd`'s whole run at `5daa0ee`. Later commits change records, documents and the README only.
 
-`dpd32` (release 1.3 in progress) has its RTL and outline frozen at `0cfa19d`, and has been built to its filled database and views and judged by one whole sign-off run (`make signoff LEVEL=dpd32` at `a1475fb`, on the database of `c1f6c3e`'s flow; record `runs/dpd32_signoff.rst`). That run ended SIGNOFF FAIL: every check passed (bench, slack, power, IR, LVS, routing, gate-level simulation, RTL equivalence, mutants and all nine planted faults among them) except `electrical` (the tree builder left the root of one gated clock's H-tree driving 16 buffers, limit 8), `clocks` (151.7 ps of slew at typical on two pins of a sparse free-register leaf net, limit 150 ps), `drc` on TM2.c alone (now a 'tool:' row for `dpd32` too) and `record` (no row until the release run writes one). The ECO round of `183fdbe` twins such clock buffers; on `dpd32` it twinned three, and `dpd`'s round is unchanged byte for byte. The whole run on that database was started and stopped before it finished, so the two failures are not yet seen to clear; the own checks, the idle and older-workload power, the strap currents and the release run are still to come. The committed `dpd32` views come from the database before the twins, and `dpd`'s views name the sources' commit `f8c5f70`: both must be written again from `183fdbe` before a whole run's `rebuilt` check can pass.
+`dpd` stays as released in 1.2 (below). The RTL now sets the time-bin count in each level's top: `dpd`'s synthesized netlist is proved equal to release 1.2's (`make check-released-netlist`), and its rebuild on the two-level flow gives release 1.2's DEF at every stage, its GDS apart from date records, its picture and its views apart from the source commit line (`runs/dpd_two_levels.rst`). `make signoff LEVEL=dpd THREADS=4` at `5daa0ee` ended SIGNOFF OPEN on TM2.c alone (31 passed, record 25 of 25 within 2% of 1.2's row), and every own check, power case and the strap currents passed with release 1.2's figures (`runs/release_1_3.rst`).
+
+## Release 1.3: `dpd32`
+
+**Release 1.3** is `dpd32`'s database `8_fill` built from commit `a0fceb3` (sources of `183fdbe`: RTL frozen at `0cfa19d`, and the ECO round that twins clock buffers over the fanout or slew limit) in a clean checkout with an empty build folder: `make views build/dpd32/layout.png LEVEL=dpd32 THREADS=10` (134 minutes), which repeated the working build's databases and views byte for byte. Then, at `5daa0ee` (its views committed), `make signoff LEVEL=dpd32 SIGNOFF_FLAGS=--record THREADS=14` (125 minutes): the whole sign-off ended SIGNOFF OPEN with 30 checks passed and one failing item, TopMetal2 density (TM2.c), the pending 'tool:' row as for `dpd`; every own check, the power cases and the strap currents passed. `signoff run signoff/dpd32.toml --release` in the same checkout: SIGNOFF FAIL, 31 passed and `drc` failed on TM2.c alone, since nothing may be open at a release; the record's 25 figures passed. So release 1.3 is not signed off by the command, for the same reason as 1.1 and 1.2 (record `runs/release_1_3.rst`, the first whole run and the clock buffer twins in `runs/dpd32_signoff.rst`).
 
 | `dpd32` target | limit | measured | run |
 |---|---|---|---|
-| logic cells after synthesis | <= 110,000 (ceiling) | 62,856, 8,845 flops | synthesis of `0cfa19d` (`runs/dpd32_synthesis.rst`) |
-| die area | <= 3,311,225 um2 (goal, frozen) | 2,228.64 x 1,485.76 um = 3,311,224 um2 | floorplan of `0cfa19d` |
-| utilization | 53% at the floorplan | 52.99% start, 58.32% routed | flow reports |
-| core clock setup, func, slow | slack >= 0 | +0.156 ns | whole run on the database of `c1f6c3e` |
-| hold, func, fast | slack >= 0 | +0.041 ns (round's margin 0.05 ns) | same run |
-| clock insertion / skew, slow | <= 2.7 / 0.6 ns | 2.668 / 0.382 ns, flow's extraction (2.617 / 0.331 before the twins) | `7_eco` report of `183fdbe`; own check on the command's SPEF not run |
-| clock-pin slew, typical | <= 150 ps | 151.7 ps (fail) before the twins; not yet measured after | whole run on the database of `c1f6c3e` |
-| clock buffer fanout | <= 8 | 16 (fail) before the twins; 8 after by construction, not yet measured by the command | same run; `7_eco` log of `183fdbe` |
-| power, typical, pulse train | | 36.3 mW (idle and older workload not measured) | same run |
-| static IR drop per rail | <= 3% | 0.039% VDD, 0.030% VSS | same run |
-| routing | no overflow, no DRC | 0 overflow, 0 violations | global and detailed route |
-| scan chains | every flop | 7 chains of 1,130 to 1,131 on core_clk, 1 of 929 on ring_clk | placement |
-| throughput | 1 cycle per sample | 1.0 | bench at 32 bins |
-| update after last capture, all 32 bins reached | <= 1,024 + 1,024 + 128 = 2,176 | 1,619 | bench at 32 bins |
-| drive latency | <= 15, fixed | 14, spread 0 | bench at 32 bins |
-| coverage lines / branches | >= 90% | 99.73% / 98.94% | `signoff run signoff/dpd32.toml --only ...,coverage,mutants` on `0cfa19d` |
-| mutants all / control | >= 85% / 70% | 28 of 30 / 18 of 20; survivors 24, 29, 92, 108 proved equal | same run, `make formal` |
+| logic cells after synthesis | <= 110,000 (ceiling) | 62,856 own count (62,846 the command's), 8,845 flops | synthesis of `0cfa19d` (`runs/dpd32_synthesis.rst`); release 1.3 |
+| die area | <= 3,311,225 um2 (goal, frozen) | 2,228.64 x 1,485.76 um = 3,311,224 um2 | release 1.3 |
+| utilization | 53% at the floorplan | 52.99% start, 58.48% final | release 1.3 |
+| core clock setup, func, slow, 5% OCV | slack >= 0 | +0.153 ns | release 1.3 |
+| hold, func, fast | slack >= 0 | +0.041 ns (ECO round's margin 0.05 ns: listed miss) | release 1.3 |
+| scan shift setup (slow) and hold (fast) | slack >= 0 | +0.805 ns, +0.050 ns | release 1.3 |
+| clock insertion / skew over every sink, core_clk, slow | <= 2.7 / 0.6 ns | 2.668 (2.287 min) / 0.382 ns | own checks of 1.3 on the command's SPEF |
+| clock-pin slew, typical | <= 150 ps | 111.6 ps | release 1.3 |
+| clock buffer fanout | <= 8 | passes (electrical 19 of 19) | release 1.3 |
+| port registers from the mean arrival, core_clk, slow | <= 0.5 ns | 0.109 ns | release 1.3 |
+| power, typical | | 36.347 mW pulse train, 4.921 mW idle, 6.242 mW older workload; 97.2% of registers behind a clock gate | release 1.3, `make power-cases` |
+| static IR drop per rail, at the pulse train's power | <= 3% (block goal 1.5%) | 0.039% VDD, 0.030% VSS | release 1.3 |
+| DRC (kit deck), routing, antennas, LVS | clean | clean; density passes but TopMetal2 (pending) | release 1.3 |
+| density, block alone | Activ 35-55%, Metal1-5 35-60% | Activ 38.99%, Metal1-5 36.53% to 46.80% | fill stage report of 1.3 |
+| density, windows across the seam of two copies | 25-65% Activ, 25-75% metal | Activ 37.92-40.40%, Metal1-5 35.08% to 52.01% | own checks of 1.3 |
+| throughput | 1 cycle per sample | 1.0 | bench, release 1.3 |
+| update after last capture, all 32 bins reached | <= 1,024 + 1,024 + 128 = 2,176 | 1,619 | bench, release 1.3 |
+| drive latency | <= 15, fixed | 14, spread 0 | bench, release 1.3 |
+| coverage lines / branches | >= 90% | 99.73% / 98.94% | release 1.3 |
+| mutants all / control | >= 85% / 70% | 28 of 30 / 18 of 20; survivors 24, 29, 92, 108 proved equal by `make formal` | release 1.3 |
+| Liberty views against flat extracted timing | within 50 ps | 0.8 ps worst (slow, typical), 0.7 ps (fast) | own checks of 1.3 |
+| two abutted instances, tbus and ring | slack >= 0 | setup +4.834 ns (slow), hold +0.816 ns (fast) | own checks of 1.3, on the committed views |
+| seam DRC of two abutted GDS copies | no new marker | none | own checks of 1.3 |
+| scan shift through all 8 chains | pattern out | 8 of 8 (7 of 1,130 to 1,131 flops, 1 of 929) | own checks of 1.3 |
+| four-state simulation after reset | no unknown control output | none | own checks of 1.3 |
+| abstract against GDS and database | equal | equal; nothing on TopMetal2 | own checks of 1.3 (`make check-lef LEVEL=dpd32`) |
+| planted faults | each fails its check | 9 of 9 | release 1.3 |
 
-The ECO round, on the command's extraction of the routed database, repaired setup from -0.580 to +0.131 ns and fast hold from -0.052 to +0.050 ns; its database then gave +0.156 ns setup and +0.041 ns fast hold at sign-off, below the round's 0.05 ns hold margin, so that margin is not carried to sign-off on `dpd32` (listed miss). The fill reached the same densities as at 8 bins (Activ and Metal1, 2, 3, 5 short of the 45% aim). The figures of this section come from the runs named in the table, on 8 threads; they are not the release's. The picture of the routed `dpd32` is `runs/layout_dpd32.png`.
+"Release 1.3" is the whole sign-off of `make signoff LEVEL=dpd32` at `5daa0ee` on the database of `a0fceb3`; "own checks of 1.3" and the power cases are the targets it runs after it in the same checkout. The hand-off set (`make handoff LEVEL=dpd32`) and its checksums are listed in `runs/release_1_3.rst`.
 
 ## Release 1.2 of `dpd`
 
@@ -82,10 +96,10 @@ Every figure in this table comes from the release 1.2 run of commit `db01e63`: t
 
 ## Closed and open
 
-`dpd32`, release 1.3 in progress:
-- Closed: one RTL for both levels, the count set in each level's top and the 32-bin logic selected by it; the bench, the scan and four-state benches and the case generator serve both levels (32-bin cases in `tests/cases/dpd32`, with bin shifts chosen from the count); the 32-bin section of the specification and the design review's rows 32-D1 to 32-D3 and 32-R1, 32-R2; the droop estimator's changes above 16 bins, each with the placement report that called for it (`runs/dpd32_place.rst`); the RTL freeze and the outline, 2,228.64 x 1,485.76 um (3,311,224 um2, die-area goal in `signoff/dpd32_common.toml`); one flow for both levels; coverage 99.73% / 98.94% and mutants 28 of 30 / 18 of 20 by the command, with each of the four survivors proved equal in `make formal` (`runs/mutant_survivors.rst`).
-- Open: the whole sign-off of `dpd32` and its own checks on the final database (floorplan, four-state, clock tree on the command's extraction, Liberty against flat timing, abutment, seam DRC and density, scan shift, abstract, strap currents), its planted faults and `[[rebuilt]]` views, power in the three cases and IR, the hand-off views and integration figures, and the release runs. The clock insertion of the routed database is 2.612 ns by the flow's extraction against the 2.7 ns limit, less margin than the plan's 2.4 ns aim, so the command's extraction decides it. The ECO round times the nets that it changes from placement trees on this level, since the stored guides of the global route stage can miss a pin (the round's fault, left as it is for `dpd`). Mutant 108's proof rests on the RTL's assertion that no error sample reaches the droop estimator once its sequence has started, which the bench checks in every run.
-- `dpd`'s whole run at the release commit is still to be run on the rebuilt database.
+`dpd32`, release 1.3:
+- Closed: one RTL for both levels, the count set in each level's top and the 32-bin logic selected by it; the bench, the scan and four-state benches and the case generator serve both levels (32-bin cases in `tests/cases/dpd32`, with bin shifts chosen from the count); the 32-bin section of the specification and the design review's rows 32-D1 to 32-D3 and 32-R1 to 32-R3; the droop estimator's changes above 16 bins, each with the placement report that called for it (`runs/dpd32_place.rst`); the RTL freeze and the outline (die-area goal in `signoff/dpd32_common.toml`); one flow for both levels, each in its own build folder; the full flow with scan, clock gating, clock tree, routing, ECO round and fill; the whole sign-off (SIGNOFF OPEN on TM2.c alone) and every own check on the released database; power in three cases, IR and strap currents; the hand-off views, committed in `views/` and compared with every rebuild; coverage and mutants, with each of the four survivors proved equal in `make formal` (`runs/mutant_survivors.rst`).
+- Open: the release bars end SIGNOFF FAIL on TM2.c alone (the 'tool:' row below), so `dpd32` is not signed off by the command. Fast hold in `func` is +0.041 ns, above zero but below the ECO round's 0.05 ns margin, so the margin is not carried to sign-off at this level (listed miss). Clock insertion at slow is 2.668 ns, 32 ps inside the 2.7 ns limit and short of the plan's 2.4 ns aim. Fill leaves Activ and Metal1, 2, 3 and 5 short of the 45% aim, as at 8 bins. `make fill-timing` was not run on `dpd32`. The ECO round times the nets that it changes from placement trees on this level, since the stored guides of the global route stage can miss a pin (the round's fault, left as it is for `dpd`). Mutant 108's proof rests on the RTL's assertion that no error sample reaches the droop estimator once its sequence has started, which the bench checks in every run. A clean build of `c1f6c3e` on 8 threads differed from the working build at the clock tree's balance step by 1 to 2 ps; the release build of `a0fceb3` did not, and the cause is not traced (`runs/dpd32_signoff.rst`).
+- Both levels: the command's `rtl` check rests 18 of 27,948 compare points of `dpd32` (17 of 19,586 of `dpd`), all in the ring crossing's queue storage, on 20,000 random cycles rather than a proof (its note), and compares with `scan_en` and `scan_mode` at 0 only.
 
 `dpd`, release 1.2:
 
@@ -104,7 +118,7 @@ Closed:
 - Strap currents at the pulse train's power, summed from the whole run's IR solution (`make strap-currents`, `doc/integration.rst`).
 
 Open, and known weaknesses:
-- TopMetal2 density (TM2.c) fails for the block alone, which draws nothing on the chip's layer. It stands in `signoff/pending` as a 'tool:' row: the command's density run takes every rule of the kit's deck whatever `routing.top_layer` and `routing.top_supply_layer` say, and `signoff` 1.6d, tried again in the release 1.2 run, still does. `make check-lef` stands in for it (no shape on TopMetal2 in any datatype of the GDS and none in the abstract; planted fault `chip_layer_shape`); so the whole run ends SIGNOFF OPEN, not PASS, and the release bar, under which nothing may be open, is not met: the release runs of 1.1 and 1.2 end SIGNOFF FAIL on that item alone. Releases 1.1 and 1.2 are not signed off by the command.
+- TopMetal2 density (TM2.c) fails for the block alone, which draws nothing on the chip's layer. It stands in `signoff/pending` as a 'tool:' row: the command's density run takes every rule of the kit's deck whatever `routing.top_layer` and `routing.top_supply_layer` say, and `signoff` 1.6d, tried again in the release 1.3 runs of both levels, still does (`signoff/pending` holds the same row for `dpd32`). `make check-lef` (with `LEVEL=dpd32` for the 32-bin level) stands in for it (no shape on TopMetal2 in any datatype of the GDS and none in the abstract; planted fault `chip_layer_shape`); so the whole run ends SIGNOFF OPEN, not PASS, and the release bar, under which nothing may be open, is not met: the release runs of 1.1, 1.2 and 1.3 end SIGNOFF FAIL on that item alone. Releases 1.1, 1.2 and 1.3 are not signed off by the command.
 - Neither extraction counts fill. With every fill rectangle tied to ground, the upper bound, setup at slow falls from +0.636 ns to +0.229 ns in the flow's timing on release 1.2's database, and fast hold moves from +0.053 to +0.059 ns; the floating share is not measured (`make fill-timing`, `runs/release_1_2.rst`, method in `runs/fill.rst`).
 - Density stays short of the 45% aim on Activ (38.5%), Metal1 (39.7%), Metal2 (37.3%), Metal3 (38.8%) and Metal5 (41.1%): the rows are full of cells, and the free space between wires is narrow (`runs/fill.rst`, release 1.2 fill stage report).
 - Mutant 23 in shift mode is equal only from the third cycle of the mode, and the proof models the flops loading their functional inputs, not the scan chains; mutant 19 is caught only because the simulation has no delays (`runs/mutant_survivors.rst`).
@@ -123,7 +137,7 @@ The installed `signoff` command is the project's sign-off; only SIGNOFF PASS cou
 
 - Test command (what CI runs): `make test`
 - Build to GDS: `make final`; ECO round on the command's parasitics: `make eco`; fill, the signed-off database: `make fill`; timing of the filled layout with the fill floating and tied to ground: `make fill-timing`
-- Whole sign-off and own checks, from a clean checkout: `make signoff` (`SIGNOFF_FLAGS=--record` writes the record); release: `signoff run signoff/dpd.toml --release` after it
+- Whole sign-off and own checks, from a clean checkout: `make signoff` (`SIGNOFF_FLAGS=--record` writes the record); release: `signoff run signoff/dpd.toml --release` after it (`signoff/dpd32.toml` with `LEVEL=dpd32`)
 - Hand-off from the signed-off database (`FINAL_ODB`, `FINAL_GDS`, `FINAL_NETLIST`): `make handoff` writes GDS, abstract LEF, Liberty at slow, typical and fast, netlist, the sign-off command's SPEF at the three corners, the SDC of `func` and `shift` at each corner as the command timed them, the pin order and `SHA256SUMS` into `build/dpd/handoff`
 - Committed views: `views/` keeps the LEF, the three Liberty views and the pin order as generated, each naming its generator and source commit; `make committed-views` copies them from the build, and every whole run compares them with the rebuild (`[[rebuilt]]`)
 - Own checks: `make own-checks` (floorplan, four-state simulation, clock tree, Liberty against flat timing, abutment timing on the committed views, seam DRC, the kit's density rules on two abutted copies, scan shift, abstract against GDS and database)
