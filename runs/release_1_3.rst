@@ -7,8 +7,8 @@ Release 1.3 adds the 32-bin level ``dpd32``: the same RTL with
 configuration, built by the same flow scripts into ``build/dpd32``. Its
 release is the filled database ``8_fill`` built from commit ``a0fceb3``
 (sources of ``183fdbe``) in a clean checkout with an empty build folder,
-and judged at ``5daa0ee``, which adds the views of that database. ``dpd`` stays as released in
-1.2 (record ``release_1_2.rst``): its netlist is proved equal to 1.2's, its
+and judged at ``5daa0ee``, which adds the views of that database.
+``dpd`` stays as released in 1.2 (record ``release_1_2.rst``): its netlist is proved equal to 1.2's, its
 rebuild gives 1.2's database, and its whole run at this release ends as
 1.2's did (below).
 
@@ -36,8 +36,8 @@ What changed from 1.2
   same for both. The ECO round times the nets it changes from placement
   trees on ``dpd32`` (``4ce2c53``) and twins each clock buffer over the
   fanout limit of 8 or with a sink slew over 0.17 ns at slow
-  (``183fdbe``); on ``dpd`` it twins none and gives 1.2's ``7_eco`` byte
-  for byte.
+  (``183fdbe``); on ``dpd`` it twins none and writes 1.2's ``7_eco.def``
+  byte for byte.
 - Proofs (``a66f3e9`` to ``1dcac1c``): ``make formal`` proves the 32-bin
   mutant survivors and runs the whole-block flush proof on ``dpd32`` too.
 - Views: ``views/`` holds ``dpd32``'s abstract, three Liberty views and pin
