@@ -284,9 +284,11 @@ Resets
      - active low, sampled by a two-flop synchronizer, bounded to 8.68 ns
        with no hold check
 
-Both clocks must run whenever either reset is asserted. What a reset of
-each domain alone does, and when the ring answers RESET, is given in the
-interface specification, section Resets. For the chip the main points are
+Both clocks must run whenever either reset is asserted, and both resets
+must be asserted at power-up, since only a ring reset sets up the crossing
+between the domains. What a reset of each domain alone does, and when the
+ring answers RESET, is given in the interface specification, section
+Resets. For the chip the main points are
 that the timing bus and the ring pass through an instance in reset, so one
 instance can be reset alone without breaking the row, and that a core
 reset clears ``CONTROL.ENABLE``, so the host must set it again before the

@@ -83,7 +83,9 @@ Ports
      -
      - scan chains; ``scan_out`` reads 0 until scan insertion
 
-Both clocks must run whenever either reset is asserted.
+Both clocks must run whenever either reset is asserted. While neither reset
+is asserted, either clock may stop. Requests then wait in their queues,
+which answer BUSY when full.
 
 Timing bus
 ----------
@@ -99,7 +101,7 @@ in reset or not.
    * - bit
      - meaning
    * - 0
-     - pulse start strobe, high for one cycle
+     - pulse start strobe; each cycle in which it is 1 is a strobe
    * - 4:1
      - channel enable, bit ``1 + inst_id`` for this instance
    * - 5
@@ -171,9 +173,10 @@ Adaptation
 
 The update runs after the capture when the pulse's strobe had ``tbus_in[5]``
 set, the shadowed ``CONTROL.ADAPT_EN`` is 1 and the capture is valid. When
-the capture is invalid, the update is skipped, ``SKIP_COUNT`` counts it and
-``FLAGS.CAPTURE_INVALID`` is set. With adaptation off the block returns to
-idle after cycle ``C``.
+the capture of a pulse that would update is invalid, the update is skipped,
+``SKIP_COUNT`` counts it and ``FLAGS.CAPTURE_INVALID`` is set. With
+adaptation off, or the update skipped, the block returns to idle after cycle
+``C+1``, in which it decides whether to update.
 
 Replay takes sample ``n`` in order (``x`` from waveform word ``n``, ``fb``
 from capture word ``n``), with the addresses at the bank pins at edge
@@ -199,6 +202,18 @@ Samples are applied in order. A sample that hits an entry written by an
 earlier sample sees that earlier result, whatever the spacing, so
 back-to-back samples on one entry accumulate exactly. Updating both nodes
 lets the loop correct samples that lie near an upper node.
+
+An update steps an entry once for every sample that meets it, all from the
+same pulse's error, and the two weights of a sample add up to 256. With
+``RECIP[a]`` at the inverse of the amplitude bin's mean power,
+``16 / (a + 0.5)``, ``eps`` is the gain error of the sample, so one pulse
+moves an entry by up to ``count / 2**LMS_SHIFT`` times its error, where
+``count`` is the number of samples in the entry's time bin. The loop is
+stable if ``2**LMS_SHIFT`` is at least the largest count. That is
+``2**BIN_SHIFT`` for a pulse that ends within the last bin's share
+(``N <= TIME_BINS * 2**BIN_SHIFT``), so ``LMS_SHIFT`` of at least
+``BIN_SHIFT`` keeps the loop stable there. A longer pulse puts
+``N - ((TIME_BINS - 1) << BIN_SHIFT)`` samples in the last bin.
 
 The table read of replay sample ``n`` is scheduled at edge ``R+12+n``.
 
@@ -336,9 +351,11 @@ table reads made by then, which end in cycle ``A+3``. A core reset whose
 pin falls in cycle ``f`` clears every enable from cycle ``f+3``.
 
 A ring request is served in a cycle in which the datapath is idle and no
-start is decided, and its access follows in the next cycle. Requests reach
-the banks in the order in which they were answered ACK. A capture write or
-an address beyond a memory makes no access. A request whose access lies
+start is decided, and its access follows in the next cycle. Each memory
+request takes six cycles, so queued requests are served six cycles apart
+while the datapath stays idle. Requests reach the banks in the order in
+which they were answered ACK. A capture write or an address beyond a memory
+makes no access. A request whose access lies
 in cycles ``f`` to ``f+2`` of a core reset has not yet left its queue when
 the core logic is reset, so its access is made once more after release,
 with the same word, and a read is still answered once.
@@ -352,8 +369,10 @@ instance changes only the bytes named below, and only for frames it takes.
 
 A frame is nine bytes with ``ring_in_frame`` high on each of them, and it
 begins on a byte where ``ring_in_frame`` rises. ``ring_in_frame`` must be
-low for at least one cycle between frames. A frame cut short is ignored,
-and bytes beyond the ninth are passed on and ignored.
+low for at least one cycle between frames. A frame cut short is not carried
+out, but a fetch cut short after its first data byte may have replaced the
+data bytes that it carried. Bytes beyond the ninth are passed on and
+ignored.
 
 .. list-table::
    :header-rows: 1
@@ -391,7 +410,8 @@ so a broadcast reports every instance.
      - the whole request was taken, and will be carried out exactly once
    * - 2
      - BUSY
-     - its queue is full, or a read is outstanding; nothing was done
+     - its queue is full, or, for a read or a fetch, a read is outstanding;
+       nothing was done
    * - 3
      - RESET
      - the core domain is in reset or the crossing is being cleared; nothing was done
@@ -408,9 +428,11 @@ that changes ``PULSE_LEN`` after loading a waveform waits until
 ``STATUS.MEM_PENDING`` reads 0. Each queue answers BUSY when it is full.
 
 A read answered ACK is the only read outstanding. Its data returns through a
-later fetch. A fetch answers BUSY while the read is outstanding, and ACK
-with the data once it has returned; a later fetch returns the same data
-again. A read while another is outstanding answers BUSY. After a ring reset
+later fetch. A fetch whose first data byte begins four ring cycles and six
+core cycles or more after the read is carried out (for a memory read, the
+cycle in which it is served) returns the data. A fetch answers BUSY while
+the read is outstanding, and ACK with the data once it has returned; a later
+fetch returns the same data again. A read while another is outstanding answers BUSY. After a ring reset
 a fetch returns 0.
 
 Address map
@@ -431,7 +453,7 @@ Address map
      - waveform word ``n`` at ``0x1000 + n``, ``{I, Q}``
    * - 0x2000 to 0x23FF
      - memory
-     - capture word ``k`` at ``0x2000 + k``, read only
+     - capture word ``k`` at ``0x2000 + k``, ``{fb_i, fb_q}``, read only
    * - 0x3000 to 0x33FF
      - memory
      - table entry ``T[t][a]`` at ``0x3000 + 32*t + a``, for ``t < TIME_BINS``
@@ -495,7 +517,9 @@ Registers
      - ``STATUS``
      - RO
      - 0
-     - bit 0 ``PLAY``, bit 1 ``CAPTURE``, bit 2 ``UPDATE``, bits 7:4 ``MEM_PENDING``
+     - bit 0 ``PLAY``, bit 1 ``CAPTURE``, bit 2 ``UPDATE``, bits 7:4
+       ``MEM_PENDING``, the number of memory requests queued or being served,
+       0 to 8
    * - 0x09
      - ``FLAGS``
      - RW1C
@@ -538,8 +562,9 @@ Registers
      - ``F[t]`` imaginary part, sign-extended
 
 Unlisted bits read 0. Counters wrap at 16 bits. ``STATUS.PLAY`` covers
-cycles ``s+2`` to ``D+N-1``, ``STATUS.CAPTURE`` up to ``C``, and
-``STATUS.UPDATE`` the update. ``PULSE_COUNT`` counts starts taken.
+cycles ``s+2`` to ``D+N-1``, ``STATUS.CAPTURE`` cycles ``s+2`` to ``C``, and
+``STATUS.UPDATE`` cycles ``C+2`` to the cycle before the update end, or to
+cycle ``A`` of a start that aborts it. ``PULSE_COUNT`` counts starts taken.
 
 Where requests meet
 -------------------
@@ -562,6 +587,9 @@ Where requests meet
      - the pulse wins, and the request waits for the next idle period
    * - memory request during a pulse, capture or update
      - waits; no entry is written by the ring and the engine in one update
+   * - memory request while each strobe comes in cycle ``C+1`` of the pulse
+       before
+     - waits, since no cycle is idle
    * - register request behind queued memory requests
      - carried out first
    * - start during a pulse or capture
@@ -576,7 +604,8 @@ Resets
 
 Each reset pin is sampled by a two-flop synchronizer in its own domain, and
 its assertion and release both take effect on clock edges. Each reset must
-last at least four cycles of its clock.
+last at least four cycles of its clock. Both resets must be asserted at
+power-up, since only a ring reset sets up the crossing between the domains.
 
 ``core_rst_n`` alone. The memory pin registers load cleared enables at the
 third ``core_clk`` edge after the pin falls, and the rest of the core logic is
@@ -593,7 +622,7 @@ flag that the core side raises with the memory stop and holds until the
 ring side has seen it, so that even the shortest reset is answered. Each
 two-flop synchronizer passes a change at its second or third edge, and the
 table gives the window that follows, by the ring edge at which the status
-byte's cycle begins.
+byte's cycle on ``ring_in_data`` begins.
 
 .. list-table::
    :header-rows: 1
@@ -612,6 +641,11 @@ byte's cycle begins.
    * - at any other time
      - either
 
+A fetch settles at its first data byte whether it replaces the data bytes.
+It is therefore answered as without the reset only where the table gives
+that answer for both bytes, and RESET where it gives RESET for either. One
+answered RESET at its status byte alone still carries replaced data bytes.
+
 A reset shorter than three ring cycles less two core cycles has no part in
 which RESET is certain. The answer is final. A request answered RESET is
 not carried out. A request answered ACK takes effect exactly once, after
@@ -619,11 +653,14 @@ the release when it reaches the core side once the core logic reset has
 acted, and a register write carried out before the reset acts is then
 cleared by it like any other setting.
 
-``ring_rst_n`` alone. The ring logic is reset and leaves every frame as
-received. Both queues are emptied, so requests still queued are dropped
+``ring_rst_n`` alone. The ring logic is reset at the third or fourth ring
+edge after the pin falls, and from then it leaves every frame as received,
+so a fetch that it cuts may carry replaced data bytes while its field reads
+as received. Both queues are emptied, so requests still queued are dropped
 whether or not they were answered ACK, and the read data is cleared. This
 is done by a handshake in which the core side first stops taking requests, then both
 sides clear their pointers, and only then does either side resume. The ring
 reset is held inside the block until the handshake ends. Frames that begin
-while it completes are answered RESET. Pulses and updates run on, and
-register contents are kept.
+while it completes are answered RESET. It completes at most eight ring
+cycles after the pin rises, and later frames are answered as without the
+reset. Pulses and updates run on, and register contents are kept.
