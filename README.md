@@ -99,6 +99,7 @@ Every figure in this table comes from the release 1.2 run of commit `db01e63`: t
 `dpd32`, release 1.3:
 - Closed: one RTL for both levels, the count set in each level's top and the 32-bin logic selected by it; the bench, the scan and four-state benches and the case generator serve both levels (32-bin cases in `tests/cases/dpd32`, with bin shifts chosen from the count); the 32-bin section of the specification and the design review's rows 32-D1 to 32-D3 and 32-R1 to 32-R3; the droop estimator's changes above 16 bins, each with the placement report that called for it (`runs/dpd32_place.rst`); the RTL freeze and the outline (die-area goal in `signoff/dpd32_common.toml`); one flow for both levels, each in its own build folder; the full flow with scan, clock gating, clock tree, routing, ECO round and fill; the whole sign-off (SIGNOFF OPEN on TM2.c alone) and every own check on the released database; power in three cases, IR and strap currents; the hand-off views, committed in `views/` and compared with every rebuild; coverage and mutants, with each of the four survivors proved equal in `make formal` (`runs/mutant_survivors.rst`).
 - Open: the release bars end SIGNOFF FAIL on TM2.c alone (the 'tool:' row below), so `dpd32` is not signed off by the command. Fast hold in `func` is +0.041 ns, above zero but below the ECO round's 0.05 ns margin, so the margin is not carried to sign-off at this level (listed miss). Clock insertion at slow is 2.668 ns, 32 ps inside the 2.7 ns limit and short of the plan's 2.4 ns aim. Fill leaves Activ and Metal1, 2, 3 and 5 short of the 45% aim, as at 8 bins. `make fill-timing` was not run on `dpd32`. The ECO round times the nets that it changes from placement trees on this level, since the stored guides of the global route stage can miss a pin (the round's fault, left as it is for `dpd`). Mutant 108's proof rests on the RTL's assertion that no error sample reaches the droop estimator once its sequence has started, which the bench checks in every run. A clean build of `c1f6c3e` on 8 threads differed from the working build at the clock tree's balance step by 1 to 2 ps; the release build of `a0fceb3` did not, and the cause is not traced (`runs/dpd32_signoff.rst`).
+- Both levels: the bench judges an answer near a core reset by its status byte alone, fetches included. The interface specification's Resets section also lets a fetch be answered RESET when its first data byte lies in the window and its status byte does not, and the bench would call that answer a failure. No bench run has failed on it. The bench was not changed, so this is a listed weakness.
 - Both levels: the command's `rtl` check rests 18 of 27,948 compare points of `dpd32` (17 of 19,586 of `dpd`), all in the ring crossing's queue storage, on 20,000 random cycles rather than a proof (its note), and compares with `scan_en` and `scan_mode` at 0 only.
 
 `dpd`, release 1.2:
