@@ -332,3 +332,28 @@ and the strap currents that follow in the same target passed with release
 1.2's figures: clock insertion 2.049 to 2.317 ns and skew 0.268 ns at slow,
 Liberty against flat timing within 0.8 ps, 8 of 8 chains shifted, idle
 3.871 mW and older workload 6.075 mW, 30.612 mA over each rail's straps.
+
+Rebuild of ``dpd`` on a replaced machine
+----------------------------------------
+
+The build folder of a new machine was empty. ``make fill LEVEL=dpd
+THREADS=12`` at ``26aec97`` built every stage to ``8_fill`` in 50 minutes,
+and ``make views LEVEL=dpd THREADS=6`` then ran the command's extraction and
+wrote the views. The layout picture and the five views equal the committed
+ones byte for byte (``cmp``, ``diff``), so the rebuild repeats release 1.2's
+layout on this machine.
+
+TopMetal2 density was tried again on that ``8_fill`` with ``signoff`` 1.6d,
+the installed version:
+
+::
+
+    signoff run signoff/dpd.toml -D layout=8_fill -j 8 --only drc --out build/tm2_retry
+
+    OPEN  drc          3 of 4 items passed, 1806 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (973.44, 648.96) in dpd [open: tool: ...]
+    SIGNOFF PARTIAL dpd (not signed off): 0 passed; open: drc; not run: lock, design, ...
+
+The density run still takes TM2.c for the block alone, so the pending row
+stands. ``dpd32`` was not rebuilt, and no whole run was made on this
+machine.

@@ -119,7 +119,7 @@ Closed:
 - Strap currents at the pulse train's power, summed from the whole run's IR solution (`make strap-currents`, `doc/integration.rst`).
 
 Open, and known weaknesses:
-- TopMetal2 density (TM2.c) fails for the block alone, which draws nothing on the chip's layer. It stands in `signoff/pending` as a 'tool:' row: the command's density run takes every rule of the kit's deck whatever `routing.top_layer` and `routing.top_supply_layer` say, and `signoff` 1.6d, tried again in the release 1.3 runs of both levels, still does (`signoff/pending` holds the same row for `dpd32`). `make check-lef` (with `LEVEL=dpd32` for the 32-bin level) stands in for it (no shape on TopMetal2 in any datatype of the GDS and none in the abstract; planted fault `chip_layer_shape`); so the whole run ends SIGNOFF OPEN, not PASS, and the release bar, under which nothing may be open, is not met: the release runs of 1.1, 1.2 and 1.3 end SIGNOFF FAIL on that item alone. Releases 1.1, 1.2 and 1.3 are not signed off by the command.
+- TopMetal2 density (TM2.c) fails for the block alone, which draws nothing on the chip's layer. It stands in `signoff/pending` as a 'tool:' row: the command's density run takes every rule of the kit's deck whatever `routing.top_layer` and `routing.top_supply_layer` say, and `signoff` 1.6d, tried again in the release 1.3 runs of both levels and on a rebuild of `dpd` at `26aec97` (`runs/release_1_3.rst`), still does (`signoff/pending` holds the same row for `dpd32`). `make check-lef` (with `LEVEL=dpd32` for the 32-bin level) stands in for it (no shape on TopMetal2 in any datatype of the GDS and none in the abstract; planted fault `chip_layer_shape`); so the whole run ends SIGNOFF OPEN, not PASS, and the release bar, under which nothing may be open, is not met: the release runs of 1.1, 1.2 and 1.3 end SIGNOFF FAIL on that item alone. Releases 1.1, 1.2 and 1.3 are not signed off by the command.
 - Neither extraction counts fill. With every fill rectangle tied to ground, the upper bound, setup at slow falls from +0.636 ns to +0.229 ns in the flow's timing on release 1.2's database, and fast hold moves from +0.053 to +0.059 ns; the floating share is not measured (`make fill-timing`, `runs/release_1_2.rst`, method in `runs/fill.rst`).
 - Density stays short of the 45% aim on Activ (38.5%), Metal1 (39.7%), Metal2 (37.3%), Metal3 (38.8%) and Metal5 (41.1%): the rows are full of cells, and the free space between wires is narrow (`runs/fill.rst`, release 1.2 fill stage report).
 - Mutant 23 in shift mode is equal only from the third cycle of the mode, and the proof models the flops loading their functional inputs, not the scan chains; mutant 19 is caught only because the simulation has no delays (`runs/mutant_survivors.rst`).
